@@ -32,7 +32,7 @@ $(ANALYSIS_DIR)/dev/chip_place.v: $(ANALYSIS_DIR)/dev/place.hash
 # Inputs are read by the scripts, which fail on a missing one, rather than made here
 ANALYSIS_INPUTS = $(ANALYSIS_CHIP_NETLIST) $(filter-out none,$(ANALYSIS_CHIP_SPEF)) \
   $(ANALYSIS_CORR_NETLIST) $(ANALYSIS_CORR_SPEF) flow/common.tcl constraints/mahlab_chip.sdc \
-  scripts/flat_timing.tcl
+  scripts/flat_timing.tcl scripts/analysis_inputs.py
 ANALYSIS_ARGS = --chip-netlist $(ANALYSIS_CHIP_NETLIST) --chip-spef $(ANALYSIS_CHIP_SPEF) \
   --corr-netlist $(ANALYSIS_CORR_NETLIST) --corr-spef $(ANALYSIS_CORR_SPEF) --threads $(ANALYSIS_THREADS)
 ANALYSIS_ENV = env FLAT_CHIP_NETLIST=$(ANALYSIS_CHIP_NETLIST) FLAT_CHIP_SPEF=$(ANALYSIS_CHIP_SPEF) \

@@ -1,12 +1,8 @@
 #!/usr/bin/env bash
 # The landing checks. Each step is counted; any failure fails the run.
 set -uo pipefail
-cd "$(dirname "$0")/.."
 
-export TMPDIR=/tmp
-threads=${CI_THREADS:-8}
 passed=0
-failed=0
 failures=()
 
 step() {
@@ -18,11 +14,23 @@ step() {
     passed=$((passed + 1))
     echo "--- $name: ok ($((SECONDS - start)) s)"
   else
-    failed=$((failed + 1))
     failures+=("$name")
     echo "--- $name: FAILED ($((SECONDS - start)) s)"
   fi
 }
+
+list_failures() {
+  for name in "${failures[@]}"; do
+    echo "failed: $name"
+  done
+}
+
+# scripts/signoff.sh sources this file for the two functions above
+[[ ${BASH_SOURCE[0]} == "$0" ]] || return 0
+
+cd "$(dirname "$0")/.."
+export TMPDIR=/tmp
+threads=${CI_THREADS:-8}
 
 # A sign-off run passes here when its verdict is PASS, OPEN or PARTIAL
 signoff_run() {
@@ -47,8 +55,6 @@ step "floorplan check fails on a spoiled layout" make --no-print-directory chip-
 step "sign-off early (mahlab_chip)" \
   signoff_run early_chip signoff/mahlab_chip.toml -D corr_views=abstract --early build/mahlab_chip/place.odb
 
-for name in "${failures[@]}"; do
-  echo "failed: $name"
-done
-echo "$passed passed, $failed failed"
-[ "$failed" -eq 0 ]
+list_failures
+echo "$passed passed, ${#failures[@]} failed"
+[ "${#failures[@]}" -eq 0 ]

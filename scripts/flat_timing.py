@@ -1,12 +1,12 @@
 #!/usr/bin/env python3
 """Flat timing of the chip in every mode at the slow and fast corners, one sta session each."""
 
-import argparse
-import os
 import subprocess
 import sys
 import time
 from pathlib import Path
+
+from analysis_inputs import is_development, missing_inputs, parse_arguments, sta_environment, write_report
 
 PROJECT = Path(__file__).resolve().parent.parent
 MODES = ("func", "shift", "bist")
@@ -30,18 +30,8 @@ def slack(text):
 
 def run_session(args, mode, corner):
     stem = args.out_dir / f"{mode}_{corner}"
-    env = dict(os.environ)
-    env.update({
-        "SIGNOFF_MODE": mode,
-        "FLAT_CORNER": corner,
-        "FLAT_CHIP_NETLIST": str(args.chip_netlist),
-        "FLAT_CHIP_SPEF": args.chip_spef,
-        "FLAT_CORR_NETLIST": str(args.corr_netlist),
-        "FLAT_CORR_SPEF": str(args.corr_spef),
-        "FLAT_THREADS": str(args.threads),
-        "FLAT_REPORT": f"{stem}.rpt",
-        "FLAT_SUMMARY": f"{stem}.tsv",
-    })
+    env = sta_environment(args, SIGNOFF_MODE=mode, FLAT_CORNER=corner, FLAT_REPORT=f"{stem}.rpt",
+                          FLAT_SUMMARY=f"{stem}.tsv")
     summary_file = Path(f"{stem}.tsv")
     if summary_file.exists():
         summary_file.unlink()
@@ -56,27 +46,12 @@ def run_session(args, mode, corner):
 
 
 def main():
-    parser = argparse.ArgumentParser(description=__doc__)
-    parser.add_argument("--chip-netlist", type=Path, required=True)
-    parser.add_argument("--chip-spef", required=True,
-                        help='the chip SPEF, or "none" for a development run on an unrouted chip')
-    parser.add_argument("--corr-netlist", type=Path, required=True)
-    parser.add_argument("--corr-spef", type=Path, required=True)
-    parser.add_argument("--out-dir", type=Path, required=True)
-    parser.add_argument("--report", type=Path, required=True)
-    parser.add_argument("--threads", type=int, default=4)
-    args = parser.parse_args()
-    args.report.unlink(missing_ok=True)
-
-    development = args.chip_spef == "none"
-    inputs = [args.chip_netlist, args.corr_netlist, args.corr_spef]
-    if not development:
-        inputs.append(Path(args.chip_spef))
-    missing = [str(path) for path in inputs if not path.is_file()]
+    args = parse_arguments(__doc__)
+    development = is_development(args)
+    missing = missing_inputs(args)
     if missing:
         verdict = f"flat timing: FAIL (missing input: {', '.join(missing)})"
-        args.report.parent.mkdir(parents=True, exist_ok=True)
-        args.report.write_text(verdict + "\n")
+        write_report(args, [verdict])
         print(verdict)
         return 1
     args.out_dir.mkdir(parents=True, exist_ok=True)
@@ -166,8 +141,7 @@ def main():
         verdict += f", worst setup {min(setups):+.3f} ns, worst hold {min(holds):+.3f} ns"
     lines.append(verdict)
 
-    args.report.parent.mkdir(parents=True, exist_ok=True)
-    args.report.write_text("\n".join(lines) + "\n")
+    write_report(args, lines)
     print(verdict)
     return 0 if verdict.startswith("flat timing: PASS") else 1
 

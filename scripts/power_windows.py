@@ -2,7 +2,6 @@
 """Standard-cell power of the idle, full-load and partial-load windows of the workload bench,
 run on the final netlists, and the two ratios that the specification limits."""
 
-import argparse
 import hashlib
 import json
 import os
@@ -11,6 +10,8 @@ import subprocess
 import sys
 import time
 from pathlib import Path
+
+from analysis_inputs import is_development, missing_inputs, parse_arguments, sta_environment, write_report
 
 PROJECT = Path(__file__).resolve().parent.parent
 KIT = Path(os.environ.get("PDK_ROOT", "/nonexistent")) / "ihp-sg13g2" / "libs.ref"
@@ -201,17 +202,7 @@ def window_power(args, name, activity_file, out_dir):
     for stale in (result, Path(f"{result}.json")):
         if stale.exists():
             stale.unlink()
-    env = dict(os.environ)
-    env.update({
-        "SIGNOFF_MODE": "func",
-        "FLAT_CHIP_NETLIST": str(args.chip_netlist),
-        "FLAT_CHIP_SPEF": args.chip_spef,
-        "FLAT_CORR_NETLIST": str(args.corr_netlist),
-        "FLAT_CORR_SPEF": str(args.corr_spef),
-        "FLAT_THREADS": str(args.threads),
-        "POWER_ACTIVITY": str(activity_file),
-        "POWER_RESULT": str(result),
-    })
+    env = sta_environment(args, SIGNOFF_MODE="func", POWER_ACTIVITY=str(activity_file), POWER_RESULT=str(result))
     run(["sta", "-no_init", "-exit", str(PROJECT / "tb" / "power" / "window_power.tcl")],
         out_dir / f"{name}_sta.log", cwd=PROJECT, env=env)
     counts = dict(line.split("\t") for line in result.read_text().splitlines())
@@ -225,25 +216,11 @@ def window_power(args, name, activity_file, out_dir):
 
 
 def main():
-    parser = argparse.ArgumentParser(description=__doc__)
-    parser.add_argument("--chip-netlist", type=Path, required=True)
-    parser.add_argument("--chip-spef", required=True,
-                        help='the chip SPEF, or "none" for a development run on an unrouted chip')
-    parser.add_argument("--corr-netlist", type=Path, required=True)
-    parser.add_argument("--corr-spef", type=Path, required=True)
-    parser.add_argument("--out-dir", type=Path, required=True)
-    parser.add_argument("--report", type=Path, required=True)
-    parser.add_argument("--threads", type=int, default=4)
-    args = parser.parse_args()
-    args.report.unlink(missing_ok=True)
-
-    development = args.chip_spef == "none"
+    args = parse_arguments(__doc__)
+    development = is_development(args)
     lines = ["Standard-cell power of the workload windows", ""]
     try:
-        inputs = [args.chip_netlist, args.corr_netlist, args.corr_spef] + TYPICAL_LIBERTY
-        if not development:
-            inputs.append(Path(args.chip_spef))
-        missing = [str(path) for path in inputs if not path.is_file()]
+        missing = missing_inputs(args, TYPICAL_LIBERTY)
         if missing:
             raise Miss(f"missing input: {', '.join(missing)}")
         args.out_dir.mkdir(parents=True, exist_ok=True)
@@ -303,8 +280,7 @@ def main():
         reason = str(problem) if isinstance(problem, Miss) else f"{type(problem).__name__}: {problem}"
         verdict = f"power windows: FAIL ({reason})"
         lines.append(verdict)
-        args.report.parent.mkdir(parents=True, exist_ok=True)
-        args.report.write_text("\n".join(lines) + "\n")
+        write_report(args, lines)
         print(verdict)
         return 1
 
@@ -368,8 +344,7 @@ def main():
     else:
         verdict = f"power windows: PASS, {figures_text}"
     lines.append(verdict)
-    args.report.parent.mkdir(parents=True, exist_ok=True)
-    args.report.write_text("\n".join(lines) + "\n")
+    write_report(args, lines)
     print(verdict)
     return 0 if verdict.startswith("power windows: PASS") else 1
 

@@ -2,25 +2,12 @@
 # Both levels to GDS, the whole sign-off of each, and the project's own checks of the final
 # netlists. Every step runs; the summary lists the ones that failed.
 set -uo pipefail
+source "$(dirname "$0")/ci.sh"
 cd "$(dirname "$0")/.."
 
 export TMPDIR=/tmp
 threads=${SIGNOFF_THREADS:-6}
 mkdir -p build/signoff
-failures=()
-
-step() {
-  local name=$1
-  shift
-  echo "=== $name"
-  local start=$SECONDS
-  if "$@"; then
-    echo "--- $name: ok ($((SECONDS - start)) s)"
-  else
-    failures+=("$name")
-    echo "--- $name: FAILED ($((SECONDS - start)) s)"
-  fi
-}
 
 # SIGNOFF OPEN passes here: what fails is listed in signoff/pending
 signoff_run() {
@@ -41,8 +28,6 @@ step "flat timing" make --no-print-directory flat-timing
 step "clock tree report" make --no-print-directory clock-report
 step "power windows" make --no-print-directory power-windows
 
-for name in "${failures[@]}"; do
-  echo "failed: $name"
-done
+list_failures
 echo "${#failures[@]} steps failed"
 [ "${#failures[@]}" -eq 0 ]

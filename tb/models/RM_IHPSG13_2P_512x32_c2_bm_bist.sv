@@ -1,82 +1,65 @@
-// Bench model of the IHP 2-port 512x32 SRAM macro, with an optional stuck-at bit
+// Bench model of the IHP 2-port 512x32 SRAM macro, with an optional stuck-at bit.
+// The 1-port models use it with port B idle, at their own width.
 `timescale 1ns/1ps
-module RM_IHPSG13_2P_512x32_c2_bm_bist (
-  input  logic        A_CLK,
-  input  logic        A_MEN,
-  input  logic        A_WEN,
-  input  logic        A_REN,
-  input  logic [8:0]  A_ADDR,
-  input  logic [31:0] A_DIN,
-  input  logic        A_DLY,
-  output logic [31:0] A_DOUT,
-  input  logic [31:0] A_BM,
-  input  logic        A_BIST_CLK,
-  input  logic        A_BIST_EN,
-  input  logic        A_BIST_MEN,
-  input  logic        A_BIST_WEN,
-  input  logic        A_BIST_REN,
-  input  logic [8:0]  A_BIST_ADDR,
-  input  logic [31:0] A_BIST_DIN,
-  input  logic [31:0] A_BIST_BM,
-  input  logic        B_CLK,
-  input  logic        B_MEN,
-  input  logic        B_WEN,
-  input  logic        B_REN,
-  input  logic [8:0]  B_ADDR,
-  input  logic [31:0] B_DIN,
-  input  logic        B_DLY,
-  output logic [31:0] B_DOUT,
-  input  logic [31:0] B_BM,
-  input  logic        B_BIST_CLK,
-  input  logic        B_BIST_EN,
-  input  logic        B_BIST_MEN,
-  input  logic        B_BIST_WEN,
-  input  logic        B_BIST_REN,
-  input  logic [8:0]  B_BIST_ADDR,
-  input  logic [31:0] B_BIST_DIN,
-  input  logic [31:0] B_BIST_BM
+module RM_IHPSG13_2P_512x32_c2_bm_bist #(
+  parameter int WIDTH = 32
+) (
+  input  logic             A_CLK,
+  input  logic             A_MEN,
+  input  logic             A_WEN,
+  input  logic             A_REN,
+  input  logic [8:0]       A_ADDR,
+  input  logic [WIDTH-1:0] A_DIN,
+  input  logic             A_DLY,
+  output logic [WIDTH-1:0] A_DOUT,
+  input  logic [WIDTH-1:0] A_BM,
+  input  logic             A_BIST_CLK,
+  input  logic             A_BIST_EN,
+  input  logic             A_BIST_MEN,
+  input  logic             A_BIST_WEN,
+  input  logic             A_BIST_REN,
+  input  logic [8:0]       A_BIST_ADDR,
+  input  logic [WIDTH-1:0] A_BIST_DIN,
+  input  logic [WIDTH-1:0] A_BIST_BM,
+  input  logic             B_CLK,
+  input  logic             B_MEN,
+  input  logic             B_WEN,
+  input  logic             B_REN,
+  input  logic [8:0]       B_ADDR,
+  input  logic [WIDTH-1:0] B_DIN,
+  input  logic             B_DLY,
+  output logic [WIDTH-1:0] B_DOUT,
+  input  logic [WIDTH-1:0] B_BM,
+  input  logic             B_BIST_CLK,
+  input  logic             B_BIST_EN,
+  input  logic             B_BIST_MEN,
+  input  logic             B_BIST_WEN,
+  input  logic             B_BIST_REN,
+  input  logic [8:0]       B_BIST_ADDR,
+  input  logic [WIDTH-1:0] B_BIST_DIN,
+  input  logic [WIDTH-1:0] B_BIST_BM
 );
 
-  localparam int WIDTH = 32;
   localparam int DEPTH = 512;
 
   logic [WIDTH-1:0] memory [DEPTH];
 
-  // Port A, BIST pins selected by A_BIST_EN
-  logic             a_clock;
-  logic             a_enable;
-  logic             a_write;
-  logic             a_read;
-  logic [8:0]       a_address;
-  logic [WIDTH-1:0] a_data;
-  logic [WIDTH-1:0] a_mask;
-  logic [WIDTH-1:0] a_stored;
+  // Ports B and A, each taken over by its BIST pins while its BIST_EN is high
+  logic [1:0]            clock;
+  logic [1:0]            enable;
+  logic [1:0]            write;
+  logic [1:0]            read;
+  logic [1:0][8:0]       address;
+  logic [1:0][WIDTH-1:0] data;
+  logic [1:0][WIDTH-1:0] mask;
 
-  assign a_clock = A_BIST_EN ? A_BIST_CLK : A_CLK;
-  assign a_enable = A_BIST_EN ? A_BIST_MEN : A_MEN;
-  assign a_write = A_BIST_EN ? A_BIST_WEN : A_WEN;
-  assign a_read = A_BIST_EN ? A_BIST_REN : A_REN;
-  assign a_address = A_BIST_EN ? A_BIST_ADDR : A_ADDR;
-  assign a_data = A_BIST_EN ? A_BIST_DIN : A_DIN;
-  assign a_mask = A_BIST_EN ? A_BIST_BM : A_BM;
-
-  // Port B, BIST pins selected by B_BIST_EN
-  logic             b_clock;
-  logic             b_enable;
-  logic             b_write;
-  logic             b_read;
-  logic [8:0]       b_address;
-  logic [WIDTH-1:0] b_data;
-  logic [WIDTH-1:0] b_mask;
-  logic [WIDTH-1:0] b_stored;
-
-  assign b_clock = B_BIST_EN ? B_BIST_CLK : B_CLK;
-  assign b_enable = B_BIST_EN ? B_BIST_MEN : B_MEN;
-  assign b_write = B_BIST_EN ? B_BIST_WEN : B_WEN;
-  assign b_read = B_BIST_EN ? B_BIST_REN : B_REN;
-  assign b_address = B_BIST_EN ? B_BIST_ADDR : B_ADDR;
-  assign b_data = B_BIST_EN ? B_BIST_DIN : B_DIN;
-  assign b_mask = B_BIST_EN ? B_BIST_BM : B_BM;
+  assign clock = {B_BIST_EN ? B_BIST_CLK : B_CLK, A_BIST_EN ? A_BIST_CLK : A_CLK};
+  assign enable = {B_BIST_EN ? B_BIST_MEN : B_MEN, A_BIST_EN ? A_BIST_MEN : A_MEN};
+  assign write = {B_BIST_EN ? B_BIST_WEN : B_WEN, A_BIST_EN ? A_BIST_WEN : A_WEN};
+  assign read = {B_BIST_EN ? B_BIST_REN : B_REN, A_BIST_EN ? A_BIST_REN : A_REN};
+  assign address = {B_BIST_EN ? B_BIST_ADDR : B_ADDR, A_BIST_EN ? A_BIST_ADDR : A_ADDR};
+  assign data = {B_BIST_EN ? B_BIST_DIN : B_DIN, A_BIST_EN ? A_BIST_DIN : A_DIN};
+  assign mask = {B_BIST_EN ? B_BIST_BM : B_BM, A_BIST_EN ? A_BIST_BM : A_BM};
 
   // Stuck-at fault, armed when +sram_fault is part of this instance's name
   string fault_text;
@@ -124,29 +107,26 @@ module RM_IHPSG13_2P_512x32_c2_bm_bist (
     return result;
   endfunction
 
-  // A read on one port sees the old word when the other port writes it at the same edge
-  always @(posedge a_clock) begin
-    if (a_enable && a_write) begin
-      a_stored = (memory[a_address] & ~a_mask) | (a_data & a_mask);
-      memory[a_address] <= a_stored;
-      if (a_read) begin
-        A_DOUT <= with_fault(a_address, a_stored);
+  // Write under the bit mask, read (or write-through) into the port's output register.
+  // A read on one port sees the old word when the other port writes it at the same edge.
+  for (genvar port = 0; port < 2; port++) begin : g_port
+    logic [WIDTH-1:0] stored;
+    logic [WIDTH-1:0] dout;
+
+    always @(posedge clock[port]) begin
+      if (enable[port] && write[port]) begin
+        stored = (memory[address[port]] & ~mask[port]) | (data[port] & mask[port]);
+        memory[address[port]] <= stored;
+        if (read[port]) begin
+          dout <= with_fault(address[port], stored);
+        end
+      end else if (enable[port] && read[port]) begin
+        dout <= with_fault(address[port], memory[address[port]]);
       end
-    end else if (a_enable && a_read) begin
-      A_DOUT <= with_fault(a_address, memory[a_address]);
     end
   end
 
-  always @(posedge b_clock) begin
-    if (b_enable && b_write) begin
-      b_stored = (memory[b_address] & ~b_mask) | (b_data & b_mask);
-      memory[b_address] <= b_stored;
-      if (b_read) begin
-        B_DOUT <= with_fault(b_address, b_stored);
-      end
-    end else if (b_enable && b_read) begin
-      B_DOUT <= with_fault(b_address, memory[b_address]);
-    end
-  end
+  assign A_DOUT = g_port[0].dout;
+  assign B_DOUT = g_port[1].dout;
 
 endmodule

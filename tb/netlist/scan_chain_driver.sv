@@ -1,15 +1,16 @@
-// Random bits into every scan chain, compared at each chain's output one chain length later
+// Shift clock and random bits into every scan chain, compared at each chain's output one chain length later
 `timescale 1ns/1ps
 module scan_chain_driver #(
   parameter int CHAINS = 8,
-  parameter int HISTORY = 16384
+  parameter int HISTORY = 16384,
+  parameter real PERIOD_NS = 40.0
 ) (
-  input  logic              clk,
+  output logic              clk,
   output logic [CHAINS-1:0] scan_in,
-  input  logic [CHAINS-1:0] scan_out,
-  output logic              done
+  input  logic [CHAINS-1:0] scan_out
 );
 
+  logic        shift_clock = 1'b0;
   int unsigned length [CHAINS];
   bit          invert [CHAINS];
   bit          active [CHAINS];
@@ -19,15 +20,19 @@ module scan_chain_driver #(
   int          first_error [CHAINS];
   bit          sent [CHAINS][HISTORY];
   int unsigned cycles;
+  int          watchdog_cycles;
   integer      seed;
   int unsigned value;
   logic        expected;
   logic        observed;
   bit          next_bit;
 
+  always #(PERIOD_NS / 2) shift_clock = ~shift_clock;
+
+  assign clk = shift_clock;
+
   initial begin
     scan_in = '0;
-    done = 1'b0;
     cycles = 0;
     seed = 1;
     void'($value$plusargs("cycles=%d", cycles));
@@ -47,7 +52,7 @@ module scan_chain_driver #(
 
     // Sample each output and drive the next bit half a cycle before the shift edge
     for (int cycle = 0; cycle < cycles; cycle++) begin
-      @(negedge clk);
+      @(negedge shift_clock);
       for (int chain = 0; chain < CHAINS; chain++) begin
         if (!active[chain]) begin
           continue;
@@ -79,7 +84,16 @@ module scan_chain_driver #(
       end
     end
     $display("SCAN DONE at %0t", $time);
-    done = 1'b1;
+    $finish;
+  end
+
+  // Watchdog
+  initial begin
+    watchdog_cycles = 0;
+    void'($value$plusargs("cycles=%d", watchdog_cycles));
+    #((watchdog_cycles + 64) * PERIOD_NS);
+    $display("SCAN TIMEOUT at %0t", $time);
+    $finish;
   end
 
 endmodule

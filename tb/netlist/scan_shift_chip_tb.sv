@@ -2,20 +2,14 @@
 `timescale 1ns/1ps
 module scan_shift_chip_tb;
 
-  localparam real PERIOD_NS = 40.0;
-
-  logic       clk = 1'b0;
+  wire        clk;
   logic       spi_cs_n = 1'b0;
   logic [7:0] scan_in;
   wire  [7:0] scan_out;
   wire  [1:0] fe_en;
   wire        spi_miso;
   wire        irq;
-  logic       done;
   int         level;
-  int         cycles;
-
-  always #(PERIOD_NS / 2) clk = ~clk;
 
   mahlab_chip dut (
     .clk(clk),
@@ -40,8 +34,7 @@ module scan_shift_chip_tb;
   ) u_driver (
     .clk(clk),
     .scan_in(scan_in),
-    .scan_out(scan_out),
-    .done(done)
+    .scan_out(scan_out)
   );
 
   initial begin
@@ -49,19 +42,6 @@ module scan_shift_chip_tb;
     void'($value$plusargs("spi_cs_n=%d", level));
     spi_cs_n = level[0];
     $display("spi_cs_n held at %0d", level[0]);
-  end
-
-  // Watchdog
-  initial begin
-    cycles = 0;
-    void'($value$plusargs("cycles=%d", cycles));
-    #((cycles + 64) * PERIOD_NS);
-    $display("SCAN TIMEOUT at %0t", $time);
-    $finish;
-  end
-
-  always @(posedge done) begin
-    $finish;
   end
 
 endmodule

@@ -2,9 +2,7 @@
 `timescale 1ns/1ps
 module scan_shift_corr_tb;
 
-  localparam real PERIOD_NS = 40.0;
-
-  logic        clk = 1'b0;
+  wire         clk;
   logic [3:0]  scan_in;
   wire  [3:0]  scan_out;
   wire         code_rd;
@@ -17,10 +15,6 @@ module scan_shift_corr_tb;
   wire  [4:0]  mag_lane;
   wire  [15:0] mag_tag;
   wire  [8:0]  smp_addr;
-  logic        done;
-  int          cycles;
-
-  always #(PERIOD_NS / 2) clk = ~clk;
 
   mahlab_corr dut (
     .clk(clk),
@@ -55,21 +49,7 @@ module scan_shift_corr_tb;
   ) u_driver (
     .clk(clk),
     .scan_in(scan_in),
-    .scan_out(scan_out),
-    .done(done)
+    .scan_out(scan_out)
   );
-
-  // Watchdog
-  initial begin
-    cycles = 0;
-    void'($value$plusargs("cycles=%d", cycles));
-    #((cycles + 64) * PERIOD_NS);
-    $display("SCAN TIMEOUT at %0t", $time);
-    $finish;
-  end
-
-  always @(posedge done) begin
-    $finish;
-  end
 
 endmodule
