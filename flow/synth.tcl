@@ -52,8 +52,10 @@ foreach box $boxes {
 }
 yosys hierarchy -top $top
 
-# Coarse and fine optimization, module by module
-yosys synth -top $top -run :fine
+# Coarse and fine optimization, module by module. State machines keep their RTL
+# encoding: a one-hot recode keeps the register's name with other bits behind it, and
+# the sign-off's register pairing then fails on everything the state reaches.
+yosys synth -top $top -run :fine -nofsm
 yosys opt -full
 yosys memory_map
 yosys opt -full

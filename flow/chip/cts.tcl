@@ -110,13 +110,14 @@ trunk_buffer [list $corr_clk] [expr {[$corr_box xMin] - 8 * $dbu}] $corr_clk_y c
 # muxes and a few free-running registers. West of the partition's east edge they are fed
 # from the end of a three-buffer line from the pad. Those in the east arm are reached over
 # the partition's north edge, since the partition blocks every signal layer. Sinks with a
-# second gate level below them (root gates, the test clock muxes, and the partition's root
-# gate with the partition's own tree) are grouped apart from the rest, whose groups are
-# delayed after the tree is built.
+# second gate level below them (root gates and the test clock muxes) are grouped apart
+# from the rest, whose groups are delayed after the tree is built. The partition's root
+# gate, with the partition's own tree of 1.8 ns behind it, has a buffer of its own at the
+# trunk's end, since the latest register of the chip is in the partition.
 set pad_pin [[$block findInst u_pad_clk] findITerm p2c]
 set pad_net [$pad_pin getNet]
-set sinks [dict create west_deep {} west_shallow {} west_registers {} east_deep {} east_shallow {} \
-  east_registers {}]
+set sinks [dict create west_deep {} west_shallow {} west_registers {} west_partition {} \
+  east_deep {} east_shallow {} east_registers {} east_partition {}]
 foreach iterm [$pad_net getITerms] {
   if {$iterm eq $pad_pin} {
     continue
@@ -125,7 +126,9 @@ foreach iterm [$pad_net getITerms] {
   set side [expr {$x > [$corr_box xMax] ? "east" : "west"}]
   set inst [$iterm getInst]
   set master [[$inst getMaster] getName]
-  if {[string match sg13g2_mux2* $master] || $inst eq $corr_gate} {
+  if {$inst eq $corr_gate} {
+    set kind partition
+  } elseif {[string match sg13g2_mux2* $master]} {
     set kind deep
   } elseif {[string match sg13g2_slgcp* $master]} {
     set kind shallow
@@ -146,6 +149,7 @@ set east_loads {}
 set west_loads {}
 foreach side {west east} {
   set loads [buffer_groups [dict get $sinks ${side}_deep] trunk_${side}_deep]
+  set partition [buffer_groups [dict get $sinks ${side}_partition] trunk_${side}_partition]
   set shallow [buffer_groups [dict get $sinks ${side}_shallow] trunk_${side}_shallow]
   lassign [centroid [dict get $sinks ${side}_registers]] x y
   if {$side eq "west"} {
@@ -153,7 +157,7 @@ foreach side {west east} {
   }
   lappend shallow [trunk_buffer [dict get $sinks ${side}_registers] $x $y trunk_${side}_registers]
   lappend tree_roots [lindex $::trunk_cells end]
-  set ${side}_loads [concat $loads $shallow]
+  set ${side}_loads [concat $loads $partition $shallow]
   set deep_inputs($side) $loads
   set shallow_inputs($side) $shallow
 }

@@ -8,7 +8,7 @@ set report_dir $out_dir/reports
 file mkdir $report_dir
 set_thread_count [chip_setting CHIP_THREADS 8]
 
-read_db $out_dir/routed.odb
+read_db $out_dir/eco.odb
 read_chip_libs {slow fast}
 
 set sdc_file [chip_setting CHIP_SDC ""]
@@ -26,49 +26,10 @@ set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 filler_placement $fill_cells
 check_placement -verbose
 
-# Pad ring supplies
-# The floorplan's connect_by_abutment puts each pad's ring pins, and the bond pads of the
-# supply pads, on nets of their own, and global_connect leaves a connected pin alone. The
-# pad straps join those pins to the core grid in metal, so every pin and port of a ring
-# net moves onto the chip's supply net of the same name and the ring nets go.
-set block [ord::get_db_block]
-set ring_supply [dict create]
-foreach {pin net_name} {vdd VDD vss VSS iovdd IOVDD iovss IOVSS} {
-  set supply [$block findNet $net_name]
-  if {$supply eq "NULL"} {
-    error "finish: no supply net $net_name"
-  }
-  foreach inst [$block getInsts] {
-    set iterm [$inst findITerm $pin]
-    if {$iterm eq "NULL"} {
-      continue
-    }
-    set net [$iterm getNet]
-    if {$net ne "NULL" && $net ne $supply} {
-      if {[dict exists $ring_supply [$net getName]] && [dict get $ring_supply [$net getName]] ne $supply} {
-        error "finish: [$net getName] joins two supplies"
-      }
-      dict set ring_supply [$net getName] $supply
-    }
-  }
-}
-dict for {name supply} $ring_supply {
-  set net [$block findNet $name]
-  foreach iterm [$net getITerms] {
-    $iterm disconnect
-    $iterm connect $supply
-  }
-  foreach bterm [$net getBTerms] {
-    $bterm disconnect
-    $bterm connect $supply
-  }
-  odb::dbNet_destroy $net
-}
-stage_log "[dict size $ring_supply] pad ring nets joined to the chip's supplies"
-
 # Names
 # Verilog keeps instances and nets in one name space, so an instance named like a net
 # (the clock trunk's delay stages) takes a suffix.
+set block [ord::get_db_block]
 set renamed 0
 foreach inst [$block getInsts] {
   if {[$block findNet [$inst getName]] ne "NULL"} {

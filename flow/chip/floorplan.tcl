@@ -140,12 +140,99 @@ place_bondpad -bond bondpad_70x70 -offset [list 5.0 [expr {-$bondpad_size}]] u_p
 place_io_terminals u_pad_*/pad
 remove_io_rows
 
+# Each signal port now has a pin on its bond pad and one on the pad cell's pad pin, both
+# on TopMetal2 and abutting. The router's pin access takes one pin a port (DRT-0302), so the
+# two become one pin over the metal they cover together.
+set merged 0
+foreach bterm [$block getBTerms] {
+  set bpins [$bterm getBPins]
+  if {[$bterm getSigType] ne "SIGNAL" || [llength $bpins] < 2} {
+    continue
+  }
+  set layers {}
+  set x0 {}
+  set y0 {}
+  set x1 {}
+  set y1 {}
+  foreach bpin $bpins {
+    foreach box [$bpin getBoxes] {
+      lappend layers [[$box getTechLayer] getName]
+      lappend x0 [$box xMin]
+      lappend y0 [$box yMin]
+      lappend x1 [$box xMax]
+      lappend y1 [$box yMax]
+    }
+  }
+  set x0 [tcl::mathfunc::min {*}$x0]
+  set y0 [tcl::mathfunc::min {*}$y0]
+  set x1 [tcl::mathfunc::max {*}$x1]
+  set y1 [tcl::mathfunc::max {*}$y1]
+  set covered 0
+  foreach bpin $bpins {
+    foreach box [$bpin getBoxes] {
+      set covered [expr {$covered + double([$box xMax] - [$box xMin]) * ([$box yMax] - [$box yMin])}]
+    }
+  }
+  if {[llength [lsort -unique $layers]] != 1 || $covered < double($x1 - $x0) * ($y1 - $y0)} {
+    error "floorplan: the pins of port [$bterm getName] do not tile one rectangle on one layer"
+  }
+  set layer [[lindex [[lindex $bpins 0] getBoxes] 0] getTechLayer]
+  set status [[lindex $bpins 0] getPlacementStatus]
+  foreach bpin $bpins {
+    odb::dbBPin_destroy $bpin
+  }
+  set bpin [odb::dbBPin_create $bterm]
+  odb::dbBox_create $bpin $layer $x0 $y0 $x1 $y1
+  $bpin setPlacementStatus $status
+  incr merged
+}
+stage_log "$merged ports with their pad and bond pad pins merged"
+
 # Supplies of the ring
 add_global_connection -net VDD -pin_pattern {^vdd$} -power
 add_global_connection -net VSS -pin_pattern {^vss$} -ground
 add_global_connection -net IOVDD -pin_pattern {^iovdd$} -power
 add_global_connection -net IOVSS -pin_pattern {^iovss$} -ground
 global_connect
+
+# Ring nets
+# connect_by_abutment puts each pad's ring pins, and the bond pads of the supply pads, on
+# nets of their own, and global_connect leaves a connected pin alone. The pad straps join
+# those pins to the core grid in metal, so every pin and port of a ring net moves onto the
+# chip's supply net of the same name and the ring nets go.
+set ring_supply [dict create]
+foreach {pin net_name} {vdd VDD vss VSS iovdd IOVDD iovss IOVSS} {
+  set supply [$block findNet $net_name]
+  if {$supply eq "NULL"} {
+    error "floorplan: no supply net $net_name"
+  }
+  foreach inst [$block getInsts] {
+    set iterm [$inst findITerm $pin]
+    if {$iterm eq "NULL"} {
+      continue
+    }
+    set net [$iterm getNet]
+    if {$net ne "NULL" && $net ne $supply} {
+      if {[dict exists $ring_supply [$net getName]] && [dict get $ring_supply [$net getName]] ne $supply} {
+        error "floorplan: [$net getName] joins two supplies"
+      }
+      dict set ring_supply [$net getName] $supply
+    }
+  }
+}
+dict for {name supply} $ring_supply {
+  set net [$block findNet $name]
+  foreach iterm [$net getITerms] {
+    $iterm disconnect
+    $iterm connect $supply
+  }
+  foreach bterm [$net getBTerms] {
+    $bterm disconnect
+    $bterm connect $supply
+  }
+  odb::dbNet_destroy $net
+}
+stage_log "[dict size $ring_supply] pad ring nets joined to the chip's supplies"
 
 # Macros
 # SRAM pins lie on the bottom edge of the LEF, so R0 faces its pins south and MX
@@ -225,14 +312,18 @@ set capture_channel 100.0
 
 # North arm: slots 0 to 2 on top (R0, pins south) face slots 3 to 5 (MX, pins north)
 # across one channel that opens east and west. The rows sit in the middle of the arm.
-set row_width [expr {3 * $map_width + 2 * $macro_gap}]
+# The read data leave the channel southward for the solver between the lower maps, and
+# with 45 um between them about 100 such nets went out at the channel's ends instead, so
+# the maps of a row stand 120 um apart.
+set row_gap 120.0
+set row_width [expr {3 * $map_width + 2 * $row_gap}]
 set arm_margin [expr {($arm_x - $core_x0 - $row_width) / 2.0}]
 if {$arm_margin < $macro_gap} {
   error "floorplan: the north arm is too narrow for three maps"
 }
 set column_x {}
 for {set column 0} {$column < 3} {incr column} {
-  lappend column_x [expr {$core_x0 + $arm_margin + $column * ($map_width + $macro_gap)}]
+  lappend column_x [expr {$core_x0 + $arm_margin + $column * ($map_width + $row_gap)}]
 }
 set upper_y [expr {$core_y1 - $map_height}]
 set lower_y [expr {$upper_y - $map_channel - $map_height}]
@@ -274,13 +365,15 @@ if {$capture_bottom - ($core_y0 + $code_height) < $macro_gap} {
   error "floorplan: the east arm is too short for the code store and capture SRAMs"
 }
 
-# Partition: in the L corner against the notch line, fed from the east arm, centred
-# between the south core edge and the notch line. The solver fills the space between
-# it and the corner maps.
+# Partition: in the L corner against the notch line, fed from the east arm, flush with
+# the south core edge. Centred in the corner it left a 370 um gap to the corner maps,
+# through which every net between the logic north of it and west of it had to pass, and
+# about 115 of them went round it. Flush, the solver, sequencer and register file share
+# one region between it and the north arm maps.
 set corr_width [width_of $corr]
 set corr_height [height_of $corr]
 set corr_x [expr {$arm_x - $corr_width}]
-set corr_y [expr {($core_y0 + $arm_y - $corr_height) / 2.0}]
+set corr_y $core_y0
 put_macro $corr $corr_x $corr_y R0
 set solver_gap [expr {$corr_x - ($corner_x + $map_width)}]
 if {$solver_gap < 150.0} {

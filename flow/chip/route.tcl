@@ -82,11 +82,9 @@ global_connect
 check_placement -verbose
 
 # Layers
-# Signals and clocks stay on Metal2 to Metal5. The partition's adjustments (0.65 on Metal2,
-# 0.5 on Metal3) sent about 370 nets round the partition here, up to 3 mm for 0.5 mm of
-# distance, because the nets between the logic north of the partition and the logic west
-# of it all cross the 370 um gap between the partition and the west maps, and no layer
-# crosses a macro. With 0.15 on Metal2 and Metal3 and 0.1 above, about 115 remain.
+# Signals and clocks stay on Metal2 to Metal5. The partition's own adjustments (0.65 on
+# Metal2, 0.5 on Metal3, 0.15 above) gave the longer wires here and 0.19 ns worse setup
+# at global route than 0.15 on Metal2 and Metal3 and 0.1 above, with no overflow either way.
 set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
 set_global_routing_layer_adjustment Metal2 0.15
 set_global_routing_layer_adjustment Metal3 0.15
@@ -99,23 +97,6 @@ set_global_routing_layer_adjustment Metal5 0.1
 foreach layer {Metal2 Metal3 Metal4 Metal5} {
   set_layer_rc -layer $layer -resistance 2.07e-3 -capacitance 1.73e-4
 }
-
-# Pad ports
-# Each chip port has two pins, one on its pad's pin and one on its bond pad, and the
-# detailed router stops at a port with more than one (DRT-0302). The pad nets are special
-# and left to the floorplan, so every pin but the first is taken off for routing and put
-# back before the database is written.
-set held_pins {}
-foreach bterm [$block getBTerms] {
-  foreach bpin [lrange [$bterm getBPins] 1 end] {
-    foreach box [$bpin getBoxes] {
-      lappend held_pins [list $bterm [$bpin getPlacementStatus] [$box getTechLayer] \
-        [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
-    }
-    odb::dbBPin_destroy $bpin
-  }
-}
-stage_log "[llength $held_pins] pad port pins held back"
 
 # Global route
 set start [clock seconds]
@@ -160,12 +141,5 @@ while {[check_antennas] && $rounds < 4} {
 }
 check_antennas -report_file $report_dir/route_antennas.rpt
 stage_log "detailed route [expr {[clock seconds] - $start}] s, antenna rounds $rounds"
-
-foreach pin $held_pins {
-  lassign $pin bterm status layer x_min y_min x_max y_max
-  set bpin [odb::dbBPin_create $bterm]
-  odb::dbBox_create $bpin $layer $x_min $y_min $x_max $y_max
-  $bpin setPlacementStatus $status
-}
 
 write_stage $out_dir/routed.odb
