@@ -1,7 +1,7 @@
-# Chip clock tree, routing and final database (uses FORCE, input_hash and logged from
+# Chip clock tree, routing, ECO and final database (uses FORCE, input_hash and logged from
 # flow/synth.mk, and the CHIP_ variables of flow/chip.mk)
 
-.PHONY: chip-cts chip-route chip-finish
+.PHONY: chip-cts chip-route chip-eco chip-finish
 
 CHIP_STAGE_INPUTS = $(CHIP_CORR_LIBS) $(CHIP_SDC) flow/chip/views.tcl
 
@@ -17,7 +17,38 @@ $(CHIP_DIR)/route.hash: $(CHIP_DIR)/cts.odb FORCE
 $(CHIP_DIR)/routed.odb: $(CHIP_DIR)/route.hash
 	$(call logged,$(CHIP_DIR)/logs/route.log,$(CHIP_ENV) openroad -no_init -exit flow/chip/route.tcl)
 
-$(CHIP_DIR)/finish.hash: $(CHIP_DIR)/routed.odb FORCE
+# ECO: one session a sign-off mode. A session that extracts only times its mode, since
+# extraction rewrites the wires, and a repair session reads the parasitics of the session
+# before it. func repairs slew, capacitance, setup and hold twice, the second time on the
+# extracted wires of the first, and shift then repairs its own hold. bist has the
+# constraints of func. Every mode is timed before and after.
+# $(call eco_session,NAME,MODE,INPUT,SPEF,EXTRACT,OUTPUT,SUMMARY)
+define eco_session
+	$(call logged,$(CHIP_DIR)/logs/eco_$(1).log,$(CHIP_ENV) SIGNOFF_MODE=$(2) ECO_SESSION=$(1) \
+	  ECO_INPUT=$(3) ECO_SPEF=$(4) ECO_EXTRACT=$(5) ECO_OUTPUT=$(6) ECO_SUMMARY="$(7)" \
+	  openroad -no_init -exit flow/chip/eco.tcl)
+endef
+
+$(CHIP_DIR)/eco.hash: $(CHIP_DIR)/routed.odb FORCE
+	$(call input_hash,$< $(CHIP_STAGE_INPUTS) flow/chip/eco.tcl,eco)
+
+$(CHIP_DIR)/eco.odb: $(CHIP_DIR)/eco.hash
+	@rm -f $(CHIP_DIR)/reports/eco*
+	$(call eco_session,func_before,func,$(CHIP_DIR)/routed.odb,$(CHIP_DIR)/eco_routed.spef,1)
+	$(call eco_session,shift_before,shift,$(CHIP_DIR)/routed.odb,$(CHIP_DIR)/eco_routed.spef,0)
+	$(call eco_session,bist_before,bist,$(CHIP_DIR)/routed.odb,$(CHIP_DIR)/eco_routed.spef,0)
+	$(call eco_session,func,func,$(CHIP_DIR)/routed.odb,$(CHIP_DIR)/eco_routed.spef,0,$(CHIP_DIR)/eco_func.odb)
+	$(call eco_session,func_between,func,$(CHIP_DIR)/eco_func.odb,$(CHIP_DIR)/eco_func.spef,1)
+	$(call eco_session,func_again,func,$(CHIP_DIR)/eco_func.odb,$(CHIP_DIR)/eco_func.spef,0,$(CHIP_DIR)/eco_func_again.odb)
+	$(call eco_session,shift_after_func,shift,$(CHIP_DIR)/eco_func_again.odb,$(CHIP_DIR)/eco_func_again.spef,1)
+	$(call eco_session,shift,shift,$(CHIP_DIR)/eco_func_again.odb,$(CHIP_DIR)/eco_func_again.spef,0,$@)
+	$(call eco_session,func_after,func,$@,$(CHIP_DIR)/eco.spef,1)
+	$(call eco_session,shift_after,shift,$@,$(CHIP_DIR)/eco.spef,0)
+	$(call eco_session,bist_after,bist,$@,$(CHIP_DIR)/eco.spef,0,,func func_again shift)
+	@rm -f $(CHIP_DIR)/eco_func.odb $(CHIP_DIR)/eco_func_again.odb $(CHIP_DIR)/eco*.spef
+	@cat $(CHIP_DIR)/reports/eco.rpt
+
+$(CHIP_DIR)/finish.hash: $(CHIP_DIR)/eco.odb FORCE
 	$(call input_hash,$< $(CHIP_STAGE_INPUTS) flow/chip/finish.tcl,finish)
 
 # DEF, netlists and SPEF come from the same session as the database
@@ -26,4 +57,5 @@ $(CHIP_DIR)/final.odb: $(CHIP_DIR)/finish.hash
 
 chip-cts: $(CHIP_DIR)/cts.odb
 chip-route: $(CHIP_DIR)/routed.odb
+chip-eco: $(CHIP_DIR)/eco.odb
 chip-finish: $(CHIP_DIR)/final.odb

@@ -26,19 +26,6 @@ set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 filler_placement $fill_cells
 check_placement -verbose
 
-# Names
-# Verilog keeps instances and nets in one name space, so an instance named like a net
-# (the clock trunk's delay stages) takes a suffix.
-set block [ord::get_db_block]
-set renamed 0
-foreach inst [$block getInsts] {
-  if {[$block findNet [$inst getName]] ne "NULL"} {
-    $inst rename "[$inst getName]_cell"
-    incr renamed
-  }
-}
-stage_log "$renamed instances renamed apart from nets"
-
 # The supplies' ports are the ring nets' ports, on the supply pads
 global_connect
 check_power_grid -net VDD -dont_require_terminals

@@ -1,0 +1,376 @@
+# Chip ECO on the routed database: one sign-off mode a session (SIGNOFF_MODE), timed on
+# extracted parasitics, repaired, placed and routed incrementally
+
+source [file join [file dirname [info script]] views.tcl]
+
+set out_dir $::env(CHIP_OUT)
+set report_dir $out_dir/reports
+file mkdir $report_dir
+set_thread_count [chip_setting CHIP_THREADS 4]
+set start [clock seconds]
+
+set mode [chip_setting SIGNOFF_MODE ""]
+if {$mode ni {func shift bist}} {
+  error "eco: SIGNOFF_MODE must be func, shift or bist, not '$mode'"
+}
+set session [chip_setting ECO_SESSION $mode]
+set input_db [chip_setting ECO_INPUT ""]
+set output_db [chip_setting ECO_OUTPUT ""]
+set figure_file $report_dir/eco_$session.txt
+file delete -force $figure_file
+
+read_db $input_db
+read_chip_libs {slow fast}
+set block [ord::get_db_block]
+
+# Names
+# The SPEF names instances and nets alike, so an instance named like a net (the clock
+# trunk's delay stages) takes a suffix. The netlist that finish writes keeps the names.
+set renamed 0
+foreach inst [$block getInsts] {
+  if {[$block findNet [$inst getName]] ne "NULL"} {
+    $inst rename "[$inst getName]_cell"
+    incr renamed
+  }
+}
+stage_log "$renamed instances renamed apart from nets"
+
+# Constraints of this session's mode
+set sdc_file [chip_setting CHIP_SDC ""]
+if {$sdc_file eq "" || ![file exists $sdc_file]} {
+  error "eco: no chip SDC ($sdc_file)"
+}
+set ::clock_tree_built 1
+read_sdc $sdc_file
+set_propagated_clock [all_clocks]
+set_dont_use [dont_use_cells]
+
+# New wires are estimated per micron as at global route
+set_wire_rc -signal -resistance 2.07e-3 -capacitance 1.73e-4
+set_wire_rc -clock -resistance 2.49e-3 -capacitance 1.45e-4
+foreach layer {Metal2 Metal3 Metal4 Metal5} {
+  set_layer_rc -layer $layer -resistance 2.07e-3 -capacitance 1.73e-4
+}
+
+# Parasitics
+# The extraction is the finish stage's, with the kit's OpenRCX rules at nominal. Sign-off
+# reads it with the capacitance unit at 1.12 pF for the slow corner and 0.88 pF for the fast
+# one, so the corner copies here carry the same units. Extraction rewrites the wires that it
+# reads, and the detailed router then stops on them (DRT-1010), so a session that extracts
+# only reports, and a repair session reads the copies that an earlier session wrote.
+set spef_file [chip_setting ECO_SPEF ""]
+set extract [chip_setting ECO_EXTRACT 0]
+if {$extract && $output_db ne ""} {
+  error "eco: a session either extracts or repairs"
+}
+if {$extract} {
+  set rcx_rules $::env(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
+  define_process_corner -ext_model_index 0 nominal
+  extract_parasitics -ext_model_file $rcx_rules
+  write_spef $spef_file
+  set channel [open $spef_file]
+  set text [read $channel]
+  close $channel
+  foreach {corner unit} {slow 1.12 fast 0.88} {
+    if {![regsub {\*C_UNIT 1 PF} $text "*C_UNIT $unit PF" scaled]} {
+      error "eco: no capacitance unit in $spef_file"
+    }
+    set channel [open [file rootname $spef_file]_$corner.spef w]
+    puts -nonewline $channel $scaled
+    close $channel
+  }
+  unset text scaled
+}
+foreach corner {slow fast} {
+  read_spef -corner $corner [file rootname $spef_file]_$corner.spef
+}
+
+# Figures of the mode at both corners, kept as "stage key value" lines
+proc record_figures {stage} {
+  set channel [open $::figure_file a]
+  foreach corner {slow fast} {
+    set scene [sta::find_scene $corner]
+    foreach side {max min} check {setup hold} {
+      puts $channel "$stage ${check}_wns_$corner [sta::format_time [sta::worst_slack_scene $scene $side] 3]"
+      puts $channel "$stage ${check}_tns_$corner [sta::format_time [sta::total_negative_slack_scene_cmd $scene $side] 3]"
+      set failing [llength [find_timing_paths -path_delay $side -scenes $corner -slack_max 0 \
+        -group_path_count 100000 -endpoint_path_count 1]]
+      puts $channel "$stage ${check}_endpoints_$corner $failing"
+    }
+  }
+  puts $channel "$stage slew_violations [sta::max_slew_violation_count]"
+  puts $channel "$stage capacitance_violations [sta::max_capacitance_violation_count]"
+  puts $channel "$stage fanout_violations [sta::max_fanout_violation_count]"
+  puts $channel "$stage cells [llength [$::block getInsts]]"
+  close $channel
+}
+
+# The fanout count crashes unless a fanout report has run first in the session
+proc report_paths {stage} {
+  report_checks -path_delay max -scenes slow -group_path_count 3 -fields {slew cap fanout} \
+    -format full_clock_expanded -digits 3 > $::report_dir/eco_${::session}_${stage}_setup_slow.rpt
+  foreach corner {slow fast} {
+    report_checks -path_delay min -scenes $corner -group_path_count 3 -format full_clock_expanded \
+      -digits 3 > $::report_dir/eco_${::session}_${stage}_hold_$corner.rpt
+  }
+  report_check_types -max_slew -max_capacitance -max_fanout -violators > $::report_dir/eco_${::session}_${stage}_drv.rpt
+}
+
+# Summary of every session of the stage, written by its last session
+proc read_figures {session} {
+  set file_name $::report_dir/eco_$session.txt
+  if {![file exists $file_name]} {
+    error "eco: no figures of session $session ($file_name)"
+  }
+  set figures [dict create]
+  set channel [open $file_name]
+  foreach line [split [read $channel] "\n"] {
+    if {[llength $line] == 3} {
+      dict set figures [lindex $line 0]:[lindex $line 1] [lindex $line 2]
+    }
+  }
+  close $channel
+  return $figures
+}
+
+proc write_summary {repair_sessions} {
+  set channel [open $::report_dir/eco.rpt w]
+  puts $channel "Chip ECO: sign-off modes timed on extracted parasitics (slow corner C x1.12, fast x0.88)"
+  puts $channel ""
+  puts $channel [format "%-6s %-5s %-6s %10s %10s %6s   %10s %10s %6s" mode corner check \
+    "WNS before" "TNS before" count "WNS after" "TNS after" count]
+  foreach mode {func shift bist} {
+    set before [read_figures ${mode}_before]
+    set after [read_figures ${mode}_after]
+    foreach corner {slow fast} {
+      foreach check {setup hold} {
+        set row [list $mode $corner $check]
+        foreach figures [list $before $after] {
+          foreach key {wns tns endpoints} {
+            lappend row [dict get $figures timing:${check}_${key}_$corner]
+          }
+        }
+        puts $channel [format "%-6s %-5s %-6s %10s %10s %6s   %10s %10s %6s" {*}$row]
+      }
+    }
+  }
+  set between [read_figures shift_after_func]
+  puts $channel ""
+  set first [read_figures func_between]
+  puts $channel "func after its first session: setup WNS [dict get $first timing:setup_wns_slow],\
+    TNS [dict get $first timing:setup_tns_slow] (slow), [dict get $first timing:slew_violations] slew and\
+    [dict get $first timing:capacitance_violations] capacitance violators"
+  puts $channel "shift between the func and shift sessions:\
+    hold WNS [dict get $between timing:hold_wns_slow] (slow), [dict get $between timing:hold_wns_fast] (fast),\
+    setup WNS [dict get $between timing:setup_wns_slow] (slow)"
+  puts $channel ""
+  set before [read_figures func_before]
+  set after [read_figures func_after]
+  puts $channel [format "%-24s %8s %8s" "func, both corners" before after]
+  foreach key {slew_violations capacitance_violations fanout_violations cells} {
+    puts $channel [format "%-24s %8s %8s" $key [dict get $before timing:$key] [dict get $after timing:$key]]
+  }
+  puts $channel ""
+  set keys {cells_added cells_resized cells_removed nets_rerouted hold_calls router_violations antenna_violations antenna_rounds seconds}
+  set row {}
+  foreach session $repair_sessions {
+    lappend row [format %8s $session]
+  }
+  puts $channel [format "%-20s %s" "repair session" [join $row]]
+  foreach key $keys {
+    set row {}
+    foreach session $repair_sessions {
+      lappend row [format %8s [dict get [read_figures $session] eco:$key]]
+    }
+    puts $channel [format "%-20s %s" $key [join $row]]
+  }
+  puts $channel ""
+  set total 0
+  foreach file_name [glob $::report_dir/eco_*.txt] {
+    incr total [dict get [read_figures [string range [file rootname [file tail $file_name]] 4 end]] eco:seconds]
+  }
+  puts $channel "run time of the stage $total s, summed over its sessions"
+  close $channel
+  puts [exec cat $::report_dir/eco.rpt]
+}
+
+if {$output_db eq ""} {
+  report_paths timing
+  record_figures timing
+  set channel [open $figure_file a]
+  puts $channel "eco seconds [expr {[clock seconds] - $start}]"
+  close $channel
+  puts [exec cat $figure_file]
+  set summary [chip_setting ECO_SUMMARY ""]
+  if {$summary ne ""} {
+    write_summary $summary
+  }
+  exit
+}
+
+# Snapshot of every instance and of every signal net's pins, to find what repair touched
+proc net_pins {net} {
+  set pins {}
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    lappend pins "[$inst getName]/[[$iterm getMTerm] getName] [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]"
+  }
+  foreach bterm [$net getBTerms] {
+    lappend pins [$bterm getName]
+  }
+  return [lsort $pins]
+}
+
+proc signal_nets {} {
+  set nets {}
+  foreach net [$::block getNets] {
+    if {[$net getSigType] ni {POWER GROUND} && ![$net isSpecial]} {
+      lappend nets $net
+    }
+  }
+  return $nets
+}
+
+set masters_before [dict create]
+foreach inst [$block getInsts] {
+  dict set masters_before [$inst getName] [[$inst getMaster] getName]
+}
+set pins_before [dict create]
+foreach net [signal_nets] {
+  dict set pins_before [$net getName] [net_pins $net]
+}
+
+# Repair
+# Nets that repair touches are estimated on Steiner trees, and the others keep their
+# extracted parasitics. The global routes read back from the database do not reach every
+# pin, so repair cannot buffer along them (RSZ-0074).
+set repair_start [clock seconds]
+global_route -start_incremental
+est::set_parasitics_src placement
+
+# Slew, capacitance and setup are judged in func and bist alike, whose constraints are the
+# same. Hold is repaired in every mode. The parasitics are sign-off's own, so the hold
+# margin is small.
+if {$mode ne "shift"} {
+  repair_design -slew_margin 10 -cap_margin 10
+  repair_timing -setup -setup_margin 0.0 -max_passes 4
+}
+
+# Hold repair may take the delay cells, which the other repairs leave alone. With buffers
+# alone, one call left the shift mode's SPI request paths at -0.48 ns (RSZ-0064), so it
+# is called again while any hold check fails, at most three times.
+unset_dont_use [get_lib_cells */sg13g2_dlygate4sd*]
+set hold_calls 0
+while {$hold_calls < 3} {
+  repair_timing -hold -hold_margin 0.03
+  incr hold_calls
+  if {[sta::worst_slack_cmd min] >= 0} {
+    break
+  }
+}
+set_dont_use [dont_use_cells]
+stage_log "repair [expr {[clock seconds] - $repair_start}] s"
+
+# Placement. Cells that were there before with the same master are locked, so only new and
+# resized cells move.
+set locked {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $masters_before $name] && [dict get $masters_before $name] eq [[$inst getMaster] getName]
+      && [$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+check_placement -verbose
+
+set added 0
+set resized 0
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $masters_before $name]} {
+    incr added
+  } elseif {[dict get $masters_before $name] ne [[$inst getMaster] getName]} {
+    incr resized
+  }
+}
+set removed [expr {[dict size $masters_before] - ([llength [$block getInsts]] - $added)}]
+
+# Wires of every net whose pins changed go, and the global router routes those nets again
+set rerouted 0
+foreach net [signal_nets] {
+  set name [$net getName]
+  if {![dict exists $pins_before $name] || [dict get $pins_before $name] ne [net_pins $net]} {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+    incr rerouted
+  }
+}
+global_route -end_incremental -congestion_report_file $report_dir/eco_${session}_congestion.rpt
+stage_log "$added cells added, $resized resized, $removed removed, $rerouted nets routed again"
+
+# Clock tree rules
+# Read back from the database, the tree's non-default rules make the detailed router count
+# their double spacing against the cells' own pins: the unchanged chip showed 4,422
+# violations (3,744 of them Metal1 spacing at clock buffers) and none without the rules.
+# They are taken off for the router, and the wires keep their width.
+set tree_rules {}
+foreach net [$block getNets] {
+  set rule [$net getNonDefaultRule]
+  if {$rule ne "NULL"} {
+    lappend tree_rules $net $rule
+    $net setNonDefaultRule NULL
+  }
+}
+
+# Detailed route, with antenna repair at most four times
+set route_start [clock seconds]
+set drc_file $report_dir/eco_${session}_drc.rpt
+detailed_route -output_drc $drc_file -droute_end_iter 64 -verbose 1
+set rounds 0
+while {[check_antennas] && $rounds < 4} {
+  repair_antennas sg13g2_antennanp -iterations 1 -ratio_margin 20
+  detailed_route -output_drc $drc_file -droute_end_iter 64 -verbose 1
+  incr rounds
+}
+set antennas [check_antennas -report_file $report_dir/eco_${session}_antennas.rpt]
+stage_log "detailed route [expr {[clock seconds] - $route_start}] s, antenna rounds $rounds"
+
+foreach {net rule} $tree_rules {
+  $net setNonDefaultRule $rule
+}
+
+set violations 0
+if {[file exists $drc_file]} {
+  set channel [open $drc_file]
+  set violations [regexp -all -line {^\s*violation type} [read $channel]]
+  close $channel
+}
+
+set channel [open $figure_file a]
+puts $channel "eco cells_added $added"
+puts $channel "eco cells_resized $resized"
+puts $channel "eco cells_removed $removed"
+puts $channel "eco nets_rerouted $rerouted"
+puts $channel "eco router_violations $violations"
+puts $channel "eco antenna_violations $antennas"
+puts $channel "eco antenna_rounds $rounds"
+puts $channel "eco hold_calls $hold_calls"
+close $channel
+
+write_stage $output_db
+
+set channel [open $figure_file a]
+puts $channel "eco seconds [expr {[clock seconds] - $start}]"
+close $channel
+puts [exec cat $figure_file]
+
+if {$violations > 0} {
+  error "eco: $violations router violations remain (see $drc_file)"
+}
