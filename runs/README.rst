@@ -124,3 +124,21 @@ use estimated wires and ideal clocks.
      - 0
      - 0 (sign-off DRC with density)
      - 3.50 x 2.65 mm, 51.1% over the L
+   * - chip_floorplan_south (partition on the south edge, ECO stage)
+     - mahlab_chip
+     - routed, ECO, extracted
+     - -0.222 (ECO's extraction, scaled as sign-off); -0.050 at global route
+     - -3.479
+     - +0.030 (every mode)
+     - 0
+     - 0 router markers
+     - 3.50 x 2.65 mm, 51.1% over the L
+   * - chip_signoff_south
+     - mahlab_chip
+     - GDS, SIGNOFF OPEN (listed in signoff/pending)
+     - -0.060 (sign-off func, slow)
+     - -0.18
+     - +0.059
+     - 0
+     - 0 (sign-off DRC with density)
+     - 3.50 x 2.65 mm, 51.1% over the L

@@ -12,7 +12,8 @@ mkdir -p build/signoff
 # SIGNOFF OPEN passes here: what fails is listed in signoff/pending
 signoff_run() {
   local name=$1
-  signoff run "signoff/$name.toml" -j "$threads" --out "build/signoff/$name" > "build/signoff/$name.log" 2>&1
+  signoff run "signoff/$name.toml" -j "$threads" --out "build/signoff/$name" ${SIGNOFF_RECORD:+--record} \
+    > "build/signoff/$name.log" 2>&1
   grep -v '^ ' "build/signoff/$name.log" | tail -n 45
   grep -q '^SIGNOFF \(PASS\|OPEN\)' "build/signoff/$name.log"
 }

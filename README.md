@@ -11,49 +11,49 @@ northeast corner is kept free for a future RF front end.
 
 ![Routed chip](runs/chip_routed.png)
 
-The picture is the routed chip of run `chip_signoff_first`, drawn from its GDS without fill
-and seal ring: the partition is the block in the middle of the L, the SRAMs are the striped
-blocks, and the north-east corner is kept empty.
+The picture is the routed chip of run `chip_signoff_south`, drawn from its GDS without fill
+and seal ring: the partition is the block on the south edge of the L, the SRAMs are the
+striped blocks, and the north-east corner is kept empty.
 
 **Status: not signed off.** The RTL is frozen (`runs/rtl_freeze.rst`). The correlator
 partition is routed to GDS with its four scan chains stitched, and its whole `signoff run`
-gives SIGNOFF PASS. The chip is routed, filled and streamed with its seal ring. Its whole
-`signoff run` passes DRC with density, LVS, IR drop, power, gatesim (BIST included),
-crossings, structure and equivalence. It fails on timing (setup -1.476 ns, hold -0.470 ns in
-shift), on slew and capacitance of nets that detour round the partition, on clock slew of
-one such leaf net, on two items of the rtl check and two routing items that the pad ring
-raises, and on the record of its figures, which the next whole run writes. Every miss is
-listed in `signoff/pending`. Partial-load power is 68% of full load against 40%, which needs
-a change of the solver.
+gives SIGNOFF PASS. The chip is routed with the partition on the south edge of the L, repaired
+by its ECO stage, filled and streamed with its seal ring. Its whole `signoff run` passes
+DRC with density, LVS, IR drop, power, the rtl check, gatesim (BIST included), crossings, structure and
+equivalence. It misses setup by 0.060 ns on six endpoints, the SRAMs' own slew and load limits
+on a few pins, the fanout limit on one clock buffer, the clock slew limit on 22 leaf pins, and
+the locked top layer on the ports' bond pads. Hold is met in every mode. Every miss is listed
+in `signoff/pending`. Partial-load power is 64% of full load against 40%
+(`runs/chip_power_study.rst`).
 
 ## Targets
 
 Figures come from the run records in `runs/`. The partition's are from its whole sign-off at
-commit `db99502` (`corr_signoff_scan`, recorded in `runs/signoff.csv`), the chip's from its
-whole sign-off and the project's netlist checks on the routed chip at commit `c821210`
-(`chip_signoff_first`), and the bench figures from `make ci`.
+commit `db99502` (`corr_signoff_scan`), the chip's from its whole sign-off and the project's
+netlist checks on the layout of commit `819a1b6` (`chip_signoff_south`), both recorded in
+`runs/signoff.csv`, and the bench figures from `make ci`.
 
 | Target | Requirement | Measured | Run |
 |---|---|---|---|
 | Cycles a pass (full burst) | at most 536 | 519 | bench `+test=workload` |
 | Solve cycles a hypothesis | at most 1.05 | 1.023 (1,362 / 1,331) | bench `+test=workload` |
 | Full partial grid (10 sats, 8 bins, 960 phases) | 4,800 passes at 16 lanes, at most 536 cycles each (2.57 M) | 2,486,470 cycles (518 a pass) | `make full-grid` |
-| Cells, both levels | about 32,000 | 39,327 without buffers and ties (15,105 partition, 24,222 top) | `make synth-corr synth-chip` |
+| Cells, both levels | about 32,000 | 39,324 without buffers and ties (15,105 partition, 24,219 top) | `make synth-corr synth-chip` |
 | Setup at the slow corner, partition | met | +1.238 ns (func, extracted) | `corr_signoff_scan` |
-| Setup at the slow corner, chip | met | -1.476 ns, 83 endpoints (func and bist); flat through the partition -0.863 ns with the flow's extraction | `chip_signoff_first` |
-| Hold at the fast corner | met | partition +0.075 ns; chip -0.034 ns (func, 2 endpoints), -0.470 ns in shift (37 endpoints) | as above |
-| Clock insertion, flat from the clk pad | at most 3.5 ns | 3.161 ns latest (top registers 2.616 ns mean, partition registers 2.921 ns) | `make clock-report`, `chip_route` |
-| Flops behind clock gates | at least 92% | 99.4% (8,108 of 8,156 flops, both levels) | `make clock-report` |
-| Utilization over the L | 52% | 51.1% (die 3.50 x 2.65 mm, L of 4.656 mm2) | `chip_scan_placement` |
-| Global route overflow | none | 0 at both levels | `chip_route`, `corr_route` |
+| Setup at the slow corner, chip | met | -0.060 ns, 6 endpoints (func and bist): missed; flat through the partition +0.236 ns with the flow's extraction at nominal | `chip_signoff_south` |
+| Hold at the fast corner | met | partition +0.075 ns; chip +0.059 ns, every mode and corner | as above |
+| Clock insertion, flat from the clk pad | at most 3.5 ns | 2.985 ns latest, in the partition (top registers 2.558 ns mean) | `make clock-report`, `chip_signoff_south` |
+| Flops behind clock gates | at least 92% | 99.5% (8,111 of 8,154 flops, both levels) | `make clock-report` |
+| Utilization over the L | 52% | 51.1% (die 3.50 x 2.65 mm, L of 4.656 mm2) | `chip_floorplan_south` |
+| Global route overflow | none | 0 at both levels | `chip_floorplan_south`, `corr_route` |
 | Mutants caught | 85% and 70% | 93.3% and 95.0% | `signoff run --only mutants` |
 | Coverage, lines and branches | 90% | chip RTL 99.3% and 98.4%; partition 100% and 99.4% | `signoff run --only coverage` |
-| Full-load power | reported | chip 39.07 mW with the partition's 22.74 mW (signoff, typical corner); standard cells 28.03 mW | `chip_signoff_first`, `make power-windows` |
-| Idle power (capture only) | at most 15% of full load | 5.5% (1.55 of 28.03 mW) | `make power-windows` |
-| Partial-load power (solver only) | at most 40% of full load | 68.1% (19.09 of 28.03 mW): missed | `make power-windows` |
-| Static IR drop | 0.5% partition, 1.1% top | partition 0.077%; top 0.561% | `corr_signoff_scan`, `chip_signoff_first` |
+| Full-load power | reported | chip 39.14 mW with the partition's 22.74 mW (signoff, typical corner); standard cells 27.99 mW | `chip_signoff_south`, `make power-windows` |
+| Idle power (capture only) | at most 15% of full load | 5.7% (1.58 of 27.99 mW) | `make power-windows`, `chip_signoff_south` |
+| Partial-load power (solver only) | at most 40% of full load | 64.0% (17.91 of 27.99 mW): missed | `make power-windows`, `chip_power_study` |
+| Static IR drop | 0.5% partition, 1.1% top | partition 0.077%; top 0.569% | `corr_signoff_scan`, `chip_signoff_south` |
 | DRC and LVS | clean | partition clean; chip DRC clean (density on), LVS 28 of 28 | as above |
-| Scan shift on the final netlists | every chain | 8 chains shift correctly (spi_cs_n low and high); 2 of 8,156 flops on no chain in this chip database | `make scan-shift-corr scan-shift-chip` |
+| Scan shift on the final netlists | every chain | 8 chains shift correctly (spi_cs_n low and high), 8,154 of 8,154 flops on a chain | `make scan-shift-corr scan-shift-chip` |
 | Four-state reset | no control output unknown | all 12 control outputs known, no state element left unknown | `make four-state` |
 | Memory BIST on the final netlist | passing | passes, with the bench's other runs, from three random starts and all ones | sign-off gatesim |
 
@@ -78,11 +78,13 @@ each, and then the netlist checks, flat timing, the clock report and the power w
 | `make corr-finish`, `make corr-views` | partition clock tree, routing, fill and GDS, and its views for the top, one corner a session |
 | `make chip-place` | chip floorplan, pad ring, grid, placement with the top's scan chains, and a global route |
 | `make chip-check` | floorplan and scan-chain targets on the placed chip |
-| `make chip-cts`, `make chip-route`, `make chip-finish` | chip clock tree, routing, fill, final database and extraction |
+| `make chip-cts`, `make chip-route` | chip clock tree, routing with repair at global route and antenna repair |
+| `make chip-eco` | timing, slew and capacitance repair of the routed chip, one sign-off mode a session, routed incrementally |
+| `make chip-finish` | fill, final database, netlists and extraction |
 | `make chip-gds` | chip GDS with the partition's layout, the seal ring and density fill |
 | `make scan-shift-corr`, `make scan-shift-chip`, `make four-state` | scan shift and four-state reset simulations of the final netlists |
 | `make flat-timing`, `make clock-report`, `make power-windows` | flat timing of both levels, clock insertion and gating, power of the workload's windows |
-| `make signoff` | all of the above and both sign-off runs |
+| `make signoff` | all of the above and both sign-off runs (`SIGNOFF_RECORD=1` records their figures in `runs/signoff.csv`) |
 
 Tools: the machine's `signoff` command (the project's sign-off; only SIGNOFF PASS is signed
 off), Yosys with `read_slang`, OpenROAD, OpenSTA, Verilator, Icarus Verilog, KLayout, Python 3
@@ -108,24 +110,24 @@ is rebuilt from the committed files.
 
 Each failing sign-off item has its row in `signoff/pending`.
 
-- Timing of the chip. The logic north of the partition and the logic west of it meet only
-  through the 370 um gap between the partition and the west maps, since no signal layer
-  crosses a macro. About 115 nets still go round the partition, and they carry the setup,
-  slew and capacitance misses. The fix belongs to the floorplan (a wider gap) or to the
-  placement of the solver's configuration registers. The hold misses need an ECO stage on
-  the routed database, which is not written yet.
-- Partial-load power is 68.1% of full load against 40%. The solver's phase trackers, arm
-  sums and the map read registers run every cycle, with their clock tree; this needs an
-  architecture change and reopens the RTL freeze by its report.
-- The rtl check of the chip finds 531 registers whose next states differ from the RTL in its
-  random comparison, with the SRAM wrappers' `load_q` bits left without a partner. Equivalence
-  with the synthesized netlist and the bench on the final netlist pass; the cause is not yet
-  analysed.
-- The chip database in `build/` was placed before the scan stitching took the two sized-up
-  flops, so `u_core/u_bist/busy` and `u_core/u_map_update/wdata_q[0]` are on no chain there.
-  The committed flow stitches them (a clean build places 5,141 flops on the top chains).
+- Setup of the chip misses by 0.060 ns on six paths from the datapath reset synchronizer to
+  the register file's clock gate enables. The ECO's func sessions met setup (+0.016 ns), and
+  its shift session's hold buffers took it back; that session does not time those paths. The
+  stage needs a last setup-only func session that keeps the shift mode's hold in view.
+- 12 SRAM input pins miss the macro's slew limit and 5 SRAM outputs its load limit, one clock
+  buffer of the tree builder drives 16 loads, and 22 clock leaf pins are over 150 ps at the
+  typical corner. None of these has been given to the ECO or the tree yet.
+- Partial-load power is 64.0% of full load against 40% (`runs/chip_power_study.rst`). Without
+  layout the frozen RTL gives 39.6%; on the chip the top's clock tree adds about 6.5 mW to the
+  partial window. A change of the solver that reaches 28.0% without layout was tried and not
+  taken, because it broke setup on the phase tracks. Smaller leaf buffers in the tree are the
+  larger lever, and both are needed.
+- The flow's finish stage reads its extraction at nominal, while sign-off scales the
+  capacitance by 1.12 at the slow corner, so the flow's final setup reads about 0.3 ns better.
+- `make signoff` has run whole from a clean checkout for the partition only (the same figures
+  as `corr_signoff_scan`); the chip was built by the same make rules in a working build.
 - The locked routing limit puts the top layer at Metal5, and the chip's ports sit on the bond
-  pads' TopMetal2; the router's checker stops on ports with two pins (pad and bond pad).
+  pads' TopMetal2.
 - The 4 mA output pads show 14 ns of slew into the 10 pF board load against their 1.2 ns
   Liberty limit; the chip configuration lists them as board loads.
 - The cell count is about 23% over the planned 32,000, mostly the solver's ten phase trackers
