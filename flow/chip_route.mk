@@ -20,17 +20,27 @@ $(CHIP_DIR)/routed.odb: $(CHIP_DIR)/route.hash
 # ECO: one session a sign-off mode. A session that extracts only times its mode, since
 # extraction rewrites the wires, and a repair session reads the parasitics of the session
 # before it. func repairs slew, capacitance, setup and hold twice, the second time on the
-# extracted wires of the first, and shift then repairs its own hold. bist has the
-# constraints of func. Every mode is timed before and after.
-# $(call eco_session,NAME,MODE,INPUT,SPEF,EXTRACT,OUTPUT,SUMMARY)
+# extracted wires of the first, and shift then repairs its own hold. Shift's hold buffers
+# cost func setup, so three final func sessions repair setup again. The first also mends
+# the SRAM pins and clock nets that the extraction shows over their limits, and the other
+# two size cells on the extraction of the session before. bist has the constraints of func.
+# Every mode is timed before and after.
+# $(call eco_session,NAME,MODE,INPUT,SPEF,EXTRACT,OUTPUT,SUMMARY,SETTINGS)
 define eco_session
 	$(call logged,$(CHIP_DIR)/logs/eco_$(1).log,$(CHIP_ENV) SIGNOFF_MODE=$(2) ECO_SESSION=$(1) \
-	  ECO_INPUT=$(3) ECO_SPEF=$(4) ECO_EXTRACT=$(5) ECO_OUTPUT=$(6) ECO_SUMMARY="$(7)" \
+	  ECO_INPUT=$(3) ECO_SPEF=$(4) ECO_EXTRACT=$(5) ECO_OUTPUT=$(6) ECO_SUMMARY="$(7)" $(8) \
 	  openroad -no_init -exit flow/chip/eco.tcl)
 endef
 
+# Repair reads a touched net on its Steiner estimate, about 0.1 ns kinder than the routed
+# extraction, so the final sessions repair setup with that margin, and the last one, which
+# starts from the extraction of the one before, with twice that
+ECO_FINAL_SETTINGS = ECO_SETUP_MARGIN=0.1
+ECO_SIZING_SETTINGS = $(ECO_FINAL_SETTINGS) ECO_SETUP_BUFFERING=0
+ECO_LAST_SETTINGS = ECO_SETUP_MARGIN=0.2 ECO_SETUP_BUFFERING=0
+
 $(CHIP_DIR)/eco.hash: $(CHIP_DIR)/routed.odb FORCE
-	$(call input_hash,$< $(CHIP_STAGE_INPUTS) flow/chip/eco.tcl,eco)
+	$(call input_hash,$< $(CHIP_STAGE_INPUTS) flow/chip/eco.tcl,eco $(ECO_FINAL_SETTINGS) $(ECO_SIZING_SETTINGS) $(ECO_LAST_SETTINGS))
 
 $(CHIP_DIR)/eco.odb: $(CHIP_DIR)/eco.hash
 	@rm -f $(CHIP_DIR)/reports/eco*
@@ -41,11 +51,17 @@ $(CHIP_DIR)/eco.odb: $(CHIP_DIR)/eco.hash
 	$(call eco_session,func_between,func,$(CHIP_DIR)/eco_func.odb,$(CHIP_DIR)/eco_func.spef,1)
 	$(call eco_session,func_again,func,$(CHIP_DIR)/eco_func.odb,$(CHIP_DIR)/eco_func.spef,0,$(CHIP_DIR)/eco_func_again.odb)
 	$(call eco_session,shift_after_func,shift,$(CHIP_DIR)/eco_func_again.odb,$(CHIP_DIR)/eco_func_again.spef,1)
-	$(call eco_session,shift,shift,$(CHIP_DIR)/eco_func_again.odb,$(CHIP_DIR)/eco_func_again.spef,0,$@)
+	$(call eco_session,shift,shift,$(CHIP_DIR)/eco_func_again.odb,$(CHIP_DIR)/eco_func_again.spef,0,$(CHIP_DIR)/eco_shift.odb)
+	$(call eco_session,func_after_shift,func,$(CHIP_DIR)/eco_shift.odb,$(CHIP_DIR)/eco_shift.spef,1)
+	$(call eco_session,final,func,$(CHIP_DIR)/eco_shift.odb,$(CHIP_DIR)/eco_shift.spef,0,$(CHIP_DIR)/eco_final.odb,,$(ECO_FINAL_SETTINGS) ECO_ELECTRICAL=1)
+	$(call eco_session,func_after_final,func,$(CHIP_DIR)/eco_final.odb,$(CHIP_DIR)/eco_final.spef,1)
+	$(call eco_session,final_again,func,$(CHIP_DIR)/eco_final.odb,$(CHIP_DIR)/eco_final.spef,0,$(CHIP_DIR)/eco_final_again.odb,,$(ECO_SIZING_SETTINGS))
+	$(call eco_session,func_after_final_again,func,$(CHIP_DIR)/eco_final_again.odb,$(CHIP_DIR)/eco_final_again.spef,1)
+	$(call eco_session,final_last,func,$(CHIP_DIR)/eco_final_again.odb,$(CHIP_DIR)/eco_final_again.spef,0,$@,,$(ECO_LAST_SETTINGS))
 	$(call eco_session,func_after,func,$@,$(CHIP_DIR)/eco.spef,1)
 	$(call eco_session,shift_after,shift,$@,$(CHIP_DIR)/eco.spef,0)
-	$(call eco_session,bist_after,bist,$@,$(CHIP_DIR)/eco.spef,0,,func func_again shift)
-	@rm -f $(CHIP_DIR)/eco_func.odb $(CHIP_DIR)/eco_func_again.odb $(CHIP_DIR)/eco*.spef
+	$(call eco_session,bist_after,bist,$@,$(CHIP_DIR)/eco.spef,0,,func func_again shift final final_again final_last)
+	@rm -f $(addprefix $(CHIP_DIR)/eco_,func.odb func_again.odb shift.odb final.odb final_again.odb) $(CHIP_DIR)/eco*.spef
 	@cat $(CHIP_DIR)/reports/eco.rpt
 
 $(CHIP_DIR)/finish.hash: $(CHIP_DIR)/eco.odb FORCE

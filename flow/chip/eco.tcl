@@ -163,6 +163,13 @@ proc write_summary {repair_sessions} {
   puts $channel "shift between the func and shift sessions:\
     hold WNS [dict get $between timing:hold_wns_slow] (slow), [dict get $between timing:hold_wns_fast] (fast),\
     setup WNS [dict get $between timing:setup_wns_slow] (slow)"
+  set shifted [read_figures func_after_shift]
+  puts $channel "func between the shift and final sessions: setup WNS [dict get $shifted timing:setup_wns_slow],\
+    TNS [dict get $shifted timing:setup_tns_slow] (slow), hold WNS [dict get $shifted timing:hold_wns_fast] (fast)"
+  set electrical [read_figures func_after_final]
+  puts $channel "func between the two final sessions: setup WNS [dict get $electrical timing:setup_wns_slow],\
+    hold WNS [dict get $electrical timing:hold_wns_fast] (fast), [dict get $electrical timing:slew_violations] slew and\
+    [dict get $electrical timing:capacitance_violations] capacitance violators"
   puts $channel ""
   set before [read_figures func_before]
   set after [read_figures func_after]
@@ -171,7 +178,9 @@ proc write_summary {repair_sessions} {
     puts $channel [format "%-24s %8s %8s" $key [dict get $before timing:$key] [dict get $after timing:$key]]
   }
   puts $channel ""
-  set keys {cells_added cells_resized cells_removed nets_rerouted hold_calls router_violations antenna_violations antenna_rounds seconds}
+  set keys {cells_added cells_resized cells_removed nets_rerouted hold_calls electrical_sram_inputs
+    electrical_sram_outputs electrical_signal_nets electrical_clock_nets electrical_clock_buffers
+    router_violations antenna_violations antenna_rounds seconds}
   set row {}
   foreach session $repair_sessions {
     lappend row [format %8s $session]
@@ -248,12 +257,285 @@ set repair_start [clock seconds]
 global_route -start_incremental
 est::set_parasitics_src placement
 
+# Electrical repair
+# repair_design judges a net on its Steiner estimate, which reads under the limit on the
+# long nets where the extraction is over it, so the final func session mends those pins
+# directly. An SRAM input over 90% of the macro's slew limit gets a buffer beside it, an
+# SRAM output over 90% of its load limit a buffer that takes its loads, and a cell's net
+# over 90% of the cells' slew limit a buffer at its driver. A clock net with more than eight
+# loads, or with a register clock pin over 0.19 ns at the slow corner (the typical corner
+# reads about 1.35 to 1.75 times less, against its limit of 150 ps), is split by location
+# among copies of its buffer or buffers behind it.
+set sram_slew_limit 0.5952
+set cell_slew_limit 2.507
+set sram_load_limit 0.064
+set clock_slew_limit 0.19
+
+proc sta_pin {iterm} {
+  return [sta::find_pin "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+}
+
+proc net_load {net_name} {
+  sta::redirect_string_begin
+  report_net -scene slow -digits 4 $net_name
+  set text [sta::redirect_string_end]
+  if {![regexp {Total capacitance: ([0-9.]+)(?:-([0-9.]+))?} $text -> low high]} {
+    error "eco: no load in the report of $net_name"
+  }
+  return [expr {$high eq "" ? $low : $high}]
+}
+
+# A point 4 um outside the macro edge that is nearest to the pin
+proc beside_macro {iterm} {
+  lassign [$iterm getAvgXY] found x y
+  set box [[$iterm getInst] getBBox]
+  set margin [expr {4 * [$::block getDbUnitsPerMicron]}]
+  set edges [list [list [expr {$x - [$box xMin]}] [expr {[$box xMin] - $margin}] $y] \
+    [list [expr {[$box xMax] - $x}] [expr {[$box xMax] + $margin}] $y] \
+    [list [expr {$y - [$box yMin]}] $x [expr {[$box yMin] - $margin}]] \
+    [list [expr {[$box yMax] - $y}] $x [expr {[$box yMax] + $margin}]]]
+  lassign [lindex [lsort -real -index 0 $edges] 0] distance x y
+  return [microns $x $y]
+}
+
+proc microns {x y} {
+  set dbu [$::block getDbUnitsPerMicron]
+  return [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
+}
+
+proc sta_loads {net} {
+  set pins {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend pins [sta_pin $iterm]
+    }
+  }
+  return $pins
+}
+
+# Groups of at most eight loads spanning at most 150 um (half perimeter), by halving the
+# longer side of the group's box
+proc split_loads {iterms} {
+  set xs {}
+  set ys {}
+  foreach iterm $iterms {
+    lassign [$iterm getAvgXY] found x y
+    lappend xs $x
+    lappend ys $y
+  }
+  set dx [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set dy [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  set span [expr {150 * [$::block getDbUnitsPerMicron]}]
+  if {[llength $iterms] <= 8 && $dx + $dy <= $span || [llength $iterms] == 1} {
+    return [list $iterms]
+  }
+  set index [expr {$dx >= $dy ? 1 : 2}]
+  set sorted [lsort -integer -command [list apply {{index a b} {
+    expr {[lindex [$a getAvgXY] $index] - [lindex [$b getAvgXY] $index]}
+  }} $index] $iterms]
+  set half [expr {[llength $sorted] / 2}]
+  return [concat [split_loads [lrange $sorted 0 [expr {$half - 1}]]] [split_loads [lrange $sorted $half end]]]
+}
+
+proc centre {iterms} {
+  set sum_x 0
+  set sum_y 0
+  foreach iterm $iterms {
+    lassign [$iterm getAvgXY] found x y
+    incr sum_x $x
+    incr sum_y $y
+  }
+  return [list [expr {$sum_x / [llength $iterms]}] [expr {$sum_y / [llength $iterms]}]]
+}
+
+proc distance {point iterms} {
+  lassign $point px py
+  lassign [centre $iterms] x y
+  return [expr {abs($x - $px) + abs($y - $py)}]
+}
+
+# The driver keeps the group nearest to it, if that group lies within 100 um, and a copy of
+# the driver, on the same input net, takes each other group. Where the input net would pass
+# eight loads, or the driver is far from every group, each group gets a buffer of the same
+# cell behind the driver instead.
+proc split_clock_net {net} {
+  set driver [[$net getFirstOutput] getInst]
+  set master [$driver getMaster]
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend loads $iterm
+    }
+  }
+  set groups [split_loads $loads]
+  if {[llength $groups] < 2 && [distance [$driver getLocation] [lindex $groups 0]] <= 100 * [$::block getDbUnitsPerMicron]} {
+    return 0
+  }
+  set origin [$driver getLocation]
+  set groups [lsort -command [list apply {{origin a b} {
+    expr {[distance $origin $a] - [distance $origin $b]}
+  }} $origin] $groups]
+  set input_net [[$driver findITerm A] getNet]
+  set input_loads 0
+  foreach iterm [$input_net getITerms] {
+    if {[$iterm isInputSignal]} {
+      incr input_loads
+    }
+  }
+  set near [expr {[distance $origin [lindex $groups 0]] <= 100 * [$::block getDbUnitsPerMicron]}]
+  set copy [expr {$near && $input_loads + [llength $groups] - 1 <= 8}]
+  if {$copy} {
+    set groups [lrange $groups 1 end]
+  }
+  foreach group $groups {
+    set name clock_split_[incr ::clock_splits]
+    lassign [centre $group] x y
+    if {$copy} {
+      set inst [odb::dbInst_create $::block $master $name]
+      [$inst findITerm A] connect $input_net
+      set new_net [odb::dbNet_create $::block ${name}_net]
+      $new_net setSigType CLOCK
+      [$inst findITerm X] connect $new_net
+      foreach iterm $group {
+        $iterm disconnect
+        $iterm connect $new_net
+      }
+      $inst setLocation $x $y
+      $inst setPlacementStatus PLACED
+    } else {
+      set pins {}
+      foreach iterm $group {
+        lappend pins [sta_pin $iterm]
+      }
+      insert_buffer -net [$net getName] -load_pins $pins -buffer_cell [$master getName] \
+        -location [microns $x $y] -buffer_name $name -net_name ${name}_net
+    }
+  }
+  stage_log "clock net [$net getName]: [llength $loads] loads in [llength $groups] new groups\
+    ([expr {$copy ? "copies of" : "buffers behind"}] [$driver getName])"
+  return [llength $groups]
+}
+
+set electrical [chip_setting ECO_ELECTRICAL 0]
+if {$electrical && $mode eq "shift"} {
+  error "eco: electrical repair runs in func"
+}
+set electrical_counts [dict create sram_inputs 0 sram_outputs 0 signal_nets 0 clock_nets 0 clock_buffers 0]
+if {$electrical} {
+  set sram_inputs {}
+  set sram_outputs {}
+  foreach inst [$block getInsts] {
+    if {![string match RM_IHPSG13_* [[$inst getMaster] getName]]} {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net getSigType] ni {SIGNAL}} {
+        continue
+      }
+      if {[$iterm isInputSignal]} {
+        set slew [get_property [sta_pin $iterm] slew_max]
+        if {$slew ne "" && $slew > 0.9 * $sram_slew_limit} {
+          lappend sram_inputs $iterm
+        }
+      } elseif {[$iterm isOutputSignal] && [net_load [get_full_name [get_nets -of_objects [sta_pin $iterm]]]] > 0.9 * $sram_load_limit} {
+        lappend sram_outputs $iterm
+      }
+    }
+  }
+
+  set signal_nets {}
+  foreach net [$block getNets] {
+    set driver [$net getFirstOutput]
+    if {[$net getSigType] ne "SIGNAL" || $driver eq "NULL"
+        || ![string match CORE* [[[$driver getInst] getMaster] getType]]} {
+      continue
+    }
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal] && [string match CORE* [[[$iterm getInst] getMaster] getType]]} {
+        set slew [get_property [sta_pin $iterm] slew_max]
+        if {$slew ne "" && $slew > 0.9 * $cell_slew_limit} {
+          lappend signal_nets $net
+          break
+        }
+      }
+    }
+  }
+
+  set clock_nets {}
+  foreach pin [all_registers -clock_pins] {
+    set slew [get_property $pin slew_max]
+    if {$slew ne "" && $slew > $clock_slew_limit} {
+      set iterm [sta::sta_to_db_pin $pin]
+      if {$iterm ne "NULL" && [$iterm getNet] ne "NULL" && [$iterm getNet] ni $clock_nets} {
+        lappend clock_nets [$iterm getNet]
+      }
+    }
+  }
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK" || [$net getFirstOutput] eq "NULL"} {
+      continue
+    }
+    set loads 0
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal]} {
+        incr loads
+      }
+    }
+    if {$loads > 8 && $net ni $clock_nets} {
+      lappend clock_nets $net
+    }
+  }
+
+  set index 0
+  foreach iterm $sram_inputs {
+    set name sram_input_[incr index]
+    insert_buffer -net [[$iterm getNet] getName] -load_pins [list [sta_pin $iterm]] \
+      -buffer_cell sg13g2_buf_4 -location [beside_macro $iterm] -buffer_name $name -net_name ${name}_net
+  }
+  set index 0
+  foreach iterm $sram_outputs {
+    set name sram_output_[incr index]
+    insert_buffer -net [[$iterm getNet] getName] -load_pins [sta_loads [$iterm getNet]] \
+      -buffer_cell sg13g2_buf_4 -location [beside_macro $iterm] -buffer_name $name -net_name ${name}_net
+  }
+  set index 0
+  foreach net $signal_nets {
+    set name signal_slew_[incr index]
+    lassign [[[$net getFirstOutput] getInst] getLocation] x y
+    insert_buffer -net [$net getName] -load_pins [sta_loads $net] -buffer_cell sg13g2_buf_4 \
+      -location [microns $x $y] -buffer_name $name -net_name ${name}_net
+  }
+  set ::clock_splits 0
+  set split_nets 0
+  foreach net $clock_nets {
+    set driver [[$net getFirstOutput] getInst]
+    if {[string match sg13g2_buf_* [[$driver getMaster] getName]] && [split_clock_net $net]} {
+      incr split_nets
+    } else {
+      stage_log "clock net [$net getName] not split (driver [[$driver getMaster] getName])"
+    }
+  }
+  dict set electrical_counts sram_inputs [llength $sram_inputs]
+  dict set electrical_counts sram_outputs [llength $sram_outputs]
+  dict set electrical_counts signal_nets [llength $signal_nets]
+  dict set electrical_counts clock_nets $split_nets
+  dict set electrical_counts clock_buffers $::clock_splits
+  stage_log "electrical repair: $electrical_counts"
+}
+
 # Slew, capacitance and setup are judged in func and bist alike, whose constraints are the
 # same. Hold is repaired in every mode. The parasitics are sign-off's own, so the hold
 # margin is small.
+# A session after the electrical repair sizes cells only: the global routes of the nets
+# that the repair made do not reach every pin, and rebuffering stops on them (RSZ-0074).
+set setup_options {}
+if {![chip_setting ECO_SETUP_BUFFERING 1]} {
+  lappend setup_options -skip_buffering
+}
 if {$mode ne "shift"} {
   repair_design -slew_margin 10 -cap_margin 10
-  repair_timing -setup -setup_margin 0.0 -max_passes 4
+  repair_timing -setup -setup_margin [chip_setting ECO_SETUP_MARGIN 0.0] -max_passes 4 {*}$setup_options
 }
 
 # Hold repair may take the delay cells, which the other repairs leave alone. With buffers
@@ -362,6 +644,9 @@ puts $channel "eco router_violations $violations"
 puts $channel "eco antenna_violations $antennas"
 puts $channel "eco antenna_rounds $rounds"
 puts $channel "eco hold_calls $hold_calls"
+dict for {key value} $electrical_counts {
+  puts $channel "eco electrical_$key $value"
+}
 close $channel
 
 write_stage $output_db
