@@ -142,3 +142,12 @@ use estimated wires and ideal clocks.
      - 0
      - 0 (sign-off DRC with density)
      - 3.50 x 2.65 mm, 51.1% over the L
+   * - chip_signoff_eco (final ECO sessions)
+     - mahlab_chip
+     - GDS, SIGNOFF OPEN on top_layer only (listed in signoff/pending)
+     - +0.194 (sign-off func, slow)
+     - 0
+     - +0.051
+     - 0
+     - 0 (sign-off DRC with density)
+     - 3.50 x 2.65 mm, 51.1% over the L

@@ -78,3 +78,62 @@ some cost in insertion (3.5 ns limit) and edge rate. Both changes together are n
 
 Not measured: the changed RTL routed and extracted, and the unchanged RTL after the tree
 without wires (the equal-terms baseline of the last table row).
+
+Clock tree variants
+-------------------
+
+The tree's share was then measured directly. Each variant of the clock tree stage ran on the
+placed chip of ``chip_floorplan_south`` (4 threads), and its netlist and estimated wires
+(``estimate_parasitics -placement``) went through the same power windows with the partition's
+final views. The figures compare variants with each other, not with the routed chip.
+
+The tree builder puts a root buffer, a branch buffer and its cluster buffers, all
+``sg13g2_buf_8``, under every leaf gate, so a gate with three registers gets three buffers. In
+the partial window the 356 buffers below leaf gates take 3.0 mW, the 254 below the unit root
+gates 2.7 mW, the trunk and its balance stages 0.9 mW and the gates 0.6 mW.
+
+.. list-table:: Tree variants, estimated wires
+   :header-rows: 1
+
+   * - Variant
+     - Clock network, partial (mW)
+     - Partial / full
+     - Latest insertion (ns)
+     - Setup / hold after the stage (ns)
+     - Largest clock fanout
+   * - Current tree
+     - 7.17
+     - 62.0%
+     - 3.478
+     - +0.070 / +0.013
+     - 16
+   * - Builder with ``buf_4`` roots and ``buf_2`` leaves
+     - 5.52
+     - 56.7%
+     - 3.824
+     - -0.114 / +0.011
+     - 16
+   * - Leaf gates' registers within 400 um by hand, gates moved to them, ``buf_2`` leaves
+     - 5.32
+     - 55.0%
+     - 3.700
+     - -0.176 / +0.013
+     - 16
+   * - Leaf gates' registers within 600 um by hand, gates in place, ``buf_4`` leaves behind one
+       ``buf_8`` at the gate
+     - 5.93
+     - 57.6%
+     - 3.471
+     - -0.056 / -0.015
+     - 8
+
+The last variant is the only one within the 3.5 ns insertion limit. It saves 1.25 mW of the
+partial window and 400 clock buffers, but its stage ends slightly worse on setup and hold
+than the current tree's, so it was not taken into the flow. Smaller cells in the builder
+itself push the unit root trees past the insertion limit, and moving the gates to their
+registers lengthens the scan enable's paths to the gates.
+
+The tree cannot close the gap alone. The limit allows 11.1 mW in the partial window, and the
+best variant needs 10.1 mW outside the clock network, which would leave 1.0 mW for the whole
+network. The solver's registers and logic have to give up most of the difference, so the
+partial-load budget needs a change of the solver's design as well as of the tree.

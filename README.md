@@ -11,26 +11,26 @@ northeast corner is kept free for a future RF front end.
 
 ![Routed chip](runs/chip_routed.png)
 
-The picture is the routed chip of run `chip_signoff_south`, drawn from its GDS without fill
-and seal ring: the partition is the block on the south edge of the L, the SRAMs are the
+The picture is the routed chip of run `chip_signoff_south`, before its final ECO, drawn
+from its GDS without fill and seal ring: the partition is the block on the south edge of the L, the SRAMs are the
 striped blocks, and the north-east corner is kept empty.
 
 **Status: not signed off.** The RTL is frozen (`runs/rtl_freeze.rst`). The correlator
 partition is routed to GDS with its four scan chains stitched, and its whole `signoff run`
 gives SIGNOFF PASS. The chip is routed with the partition on the south edge of the L, repaired
-by its ECO stage, filled and streamed with its seal ring. Its whole `signoff run` passes
-DRC with density, LVS, IR drop, power, the rtl check, gatesim (BIST included), crossings, structure and
-equivalence. It misses setup by 0.060 ns on six endpoints, the SRAMs' own slew and load limits
-on a few pins, the fanout limit on one clock buffer, the clock slew limit on 22 leaf pins, and
-the locked top layer on the ports' bond pads. Hold is met in every mode. Every miss is listed
-in `signoff/pending`. Partial-load power is 64% of full load against 40%
-(`runs/chip_power_study.rst`).
+by its ECO stage, filled and streamed with its seal ring. Its whole `signoff run`
+(`chip_signoff_eco`) passes every item but one: setup and hold in every mode, slew,
+capacitance, fanout, clock slew, DRC with density, LVS, IR drop, power, the rtl check,
+gatesim (BIST included), crossings, structure, equivalence, coverage and mutants. The item
+left open is the locked top layer, which counts the ports' bond pads on TopMetal2 as signal
+routing. Partial-load power is 64.6% of full load against 40% (`runs/chip_power_study.rst`).
+Every miss is listed in `signoff/pending`.
 
 ## Targets
 
 Figures come from the run records in `runs/`. The partition's are from its whole sign-off at
 commit `db99502` (`corr_signoff_scan`), the chip's from its whole sign-off and the project's
-netlist checks on the layout of commit `819a1b6` (`chip_signoff_south`), both recorded in
+netlist checks on the layout of commit `669c8d6` (`chip_signoff_eco`), both recorded in
 `runs/signoff.csv`, and the bench figures from `make ci`.
 
 | Target | Requirement | Measured | Run |
@@ -40,19 +40,19 @@ netlist checks on the layout of commit `819a1b6` (`chip_signoff_south`), both re
 | Full partial grid (10 sats, 8 bins, 960 phases) | 4,800 passes at 16 lanes, at most 536 cycles each (2.57 M) | 2,486,470 cycles (518 a pass) | `make full-grid` |
 | Cells, both levels | about 32,000 | 39,324 without buffers and ties (15,105 partition, 24,219 top) | `make synth-corr synth-chip` |
 | Setup at the slow corner, partition | met | +1.238 ns (func, extracted) | `corr_signoff_scan` |
-| Setup at the slow corner, chip | met | -0.060 ns, 6 endpoints (func and bist): missed; flat through the partition +0.236 ns with the flow's extraction at nominal | `chip_signoff_south` |
-| Hold at the fast corner | met | partition +0.075 ns; chip +0.059 ns, every mode and corner | as above |
-| Clock insertion, flat from the clk pad | at most 3.5 ns | 2.985 ns latest, in the partition (top registers 2.558 ns mean) | `make clock-report`, `chip_signoff_south` |
+| Setup at the slow corner, chip | met | +0.194 ns (func and bist); flat through the partition +0.333 ns with the flow's extraction at nominal | `chip_signoff_eco`, `make flat-timing` |
+| Hold at the fast corner | met | partition +0.075 ns; chip +0.051 ns, every mode and corner | as above |
+| Clock insertion, flat from the clk pad | at most 3.5 ns | 3.127 ns latest | `make clock-report` on `chip_signoff_eco` |
 | Flops behind clock gates | at least 92% | 99.5% (8,111 of 8,154 flops, both levels) | `make clock-report` |
 | Utilization over the L | 52% | 51.1% (die 3.50 x 2.65 mm, L of 4.656 mm2) | `chip_floorplan_south` |
 | Global route overflow | none | 0 at both levels | `chip_floorplan_south`, `corr_route` |
 | Mutants caught | 85% and 70% | 93.3% and 95.0% | `signoff run --only mutants` |
 | Coverage, lines and branches | 90% | chip RTL 99.3% and 98.4%; partition 100% and 99.4% | `signoff run --only coverage` |
-| Full-load power | reported | chip 39.14 mW with the partition's 22.74 mW (signoff, typical corner); standard cells 27.99 mW | `chip_signoff_south`, `make power-windows` |
-| Idle power (capture only) | at most 15% of full load | 5.7% (1.58 of 27.99 mW) | `make power-windows`, `chip_signoff_south` |
-| Partial-load power (solver only) | at most 40% of full load | 64.0% (17.91 of 27.99 mW): missed | `make power-windows`, `chip_power_study` |
-| Static IR drop | 0.5% partition, 1.1% top | partition 0.077%; top 0.569% | `corr_signoff_scan`, `chip_signoff_south` |
-| DRC and LVS | clean | partition clean; chip DRC clean (density on), LVS 28 of 28 | as above |
+| Full-load power | reported | chip 39.19 mW with the partition's 22.74 mW (signoff, typical corner); standard cells 28.03 mW | `chip_signoff_eco`, `make power-windows` |
+| Idle power (capture only) | at most 15% of full load | 5.6% (1.58 of 28.03 mW) | `make power-windows` on `chip_signoff_eco` |
+| Partial-load power (solver only) | at most 40% of full load | 64.6% (18.12 of 28.03 mW): missed | `make power-windows` on `chip_signoff_eco`, `chip_power_study` |
+| Static IR drop | 0.5% partition, 1.1% top | partition 0.077%; top 0.569% (VSS), 0.514% (VDD) | `corr_signoff_scan`, `chip_signoff_eco` |
+| DRC and LVS | clean | partition clean; chip DRC clean (863 rules, density on), LVS 28 of 28 | as above |
 | Scan shift on the final netlists | every chain | 8 chains shift correctly (spi_cs_n low and high), 8,154 of 8,154 flops on a chain | `make scan-shift-corr scan-shift-chip` |
 | Four-state reset | no control output unknown | all 12 control outputs known, no state element left unknown | `make four-state` |
 | Memory BIST on the final netlist | passing | passes, with the bench's other runs, from three random starts and all ones | sign-off gatesim |
@@ -66,7 +66,13 @@ placement (against the partition's placed views) with the floorplan check and it
 and `signoff run --early` on the placed chip. It took about 12 minutes on a clean checkout.
 
 `make signoff` builds both levels to GDS from a clean checkout, runs the whole sign-off of
-each, and then the netlist checks, flat timing, the clock report and the power windows.
+each, and then the netlist checks, flat timing, the clock report and the power windows. On a
+clean checkout of commit `825acab` with an empty HOME it ran whole in 3 hours 43 minutes at
+the default 4 threads: the partition gave SIGNOFF PASS and the chip SIGNOFF OPEN, both with
+exactly the figures of `corr_signoff_scan` and `chip_signoff_south`, and the two steps that
+failed were flat timing and the power windows, whose misses are pending. The ECO stage has
+changed since then, and the chip of `chip_signoff_eco` was built by the same make rules in a
+working build from the routing of that run.
 
 | Command | What it does |
 |---|---|
@@ -110,24 +116,22 @@ is rebuilt from the committed files.
 
 Each failing sign-off item has its row in `signoff/pending`.
 
-- Setup of the chip misses by 0.060 ns on six paths from the datapath reset synchronizer to
-  the register file's clock gate enables. The ECO's func sessions met setup (+0.016 ns), and
-  its shift session's hold buffers took it back; that session does not time those paths. The
-  stage needs a last setup-only func session that keeps the shift mode's hold in view.
-- 12 SRAM input pins miss the macro's slew limit and 5 SRAM outputs its load limit, one clock
-  buffer of the tree builder drives 16 loads, and 22 clock leaf pins are over 150 ps at the
-  typical corner. None of these has been given to the ECO or the tree yet.
-- Partial-load power is 64.0% of full load against 40% (`runs/chip_power_study.rst`). Without
-  layout the frozen RTL gives 39.6%; on the chip the top's clock tree adds about 6.5 mW to the
-  partial window. A change of the solver that reaches 28.0% without layout was tried and not
-  taken, because it broke setup on the phase tracks. Smaller leaf buffers in the tree are the
-  larger lever, and both are needed.
+- The locked routing limit puts the top layer at Metal5, and the chip's ports sit on the bond
+  pads' TopMetal2. This is the only item of the chip's sign-off that stays open.
+- Partial-load power is 64.6% of full load against 40% (`runs/chip_power_study.rst`). Without
+  layout the frozen RTL gives 39.6%, and on the chip the top's clock tree adds about 6.5 mW
+  to the partial window. The best clock tree within the insertion limit saves 1.25 mW of it.
+  A change of the solver that reaches 28.0% without layout was tried and not taken, because
+  it broke setup on the phase tracks. Both levers together still leave the window over the
+  limit, so the solver's registers and logic need a design change.
+- Flat timing finds the D pin of `u_core/u_sample_ready_sync/meta_q` unconstrained in shift.
+  Setup and hold are met flat in every mode.
 - The flow's finish stage reads its extraction at nominal, while sign-off scales the
   capacitance by 1.12 at the slow corner, so the flow's final setup reads about 0.3 ns better.
-- `make signoff` has run whole from a clean checkout for the partition only (the same figures
-  as `corr_signoff_scan`); the chip was built by the same make rules in a working build.
-- The locked routing limit puts the top layer at Metal5, and the chip's ports sit on the bond
-  pads' TopMetal2.
+- `make signoff` has not yet run from a clean checkout since the ECO stage changed.
+- The ECO's repair reads the nets that it touches on Steiner estimates, which were about
+  0.1 ns kinder than the extraction that follows, so its last two sessions repair with margins
+  of 0.1 and 0.2 ns.
 - The 4 mA output pads show 14 ns of slew into the 10 pF board load against their 1.2 ns
   Liberty limit; the chip configuration lists them as board loads.
 - The cell count is about 23% over the planned 32,000, mostly the solver's ten phase trackers
