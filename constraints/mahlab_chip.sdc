@@ -108,6 +108,12 @@ if {$mode eq "flow"} {
 set_max_delay -ignore_clock_latency [expr {0.5 * $core_period}] -from [get_ports rst_n]
 set_false_path -hold -from [get_ports rst_n]
 
+# In shift the reset bypass also hands rst_n to the data input of the sample-ready
+# synchronizer. The tester drives rst_n from the test clock, and the bound above stands.
+if {$mode eq "shift"} {
+  set_input_delay -clock clk_core 0.0 [get_ports rst_n]
+}
+
 # Clock domain crossings, all in the func and bist modes, where the three clocks are
 # asynchronous. Each is bounded so that its skew against the other bits of the crossing
 # stays below a period of the receiving clock, at most the specification's 20 ns, and

@@ -1,7 +1,7 @@
 # Flat timing, clock report and power windows of the chip with the partition in place
 # (uses FORCE, input_hash and logged from flow/synth.mk, CORR_DIR and CHIP_DIR)
 
-.PHONY: flat-timing clock-report power-windows analysis
+.PHONY: route-layers flat-timing clock-report power-windows analysis
 
 ANALYSIS_DIR = build/analysis
 ANALYSIS_CHIP_NETLIST ?= $(CHIP_DIR)/final.v
@@ -69,7 +69,23 @@ $(ANALYSIS_DIR)/power_windows.done: $(ANALYSIS_DIR)/power_windows.hash
 	@tail -1 $(ANALYSIS_DIR)/power_windows.rpt
 	@touch $@
 
+# Signal routing layers of both levels' routed DEFs. The chip's ports sit on the bond
+# pads' TopMetal2, so the bond pad's LEF is read as well.
+ROUTE_LAYER_LEFS = --lef $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lef/sg13g2_tech.lef \
+  --lef $(FLOW_HOME)/platforms/ihp-sg13g2/lef/bondpad_70x70.lef
+
+$(ANALYSIS_DIR)/route_layers.hash: FORCE
+	$(call input_hash,$(CORR_DIR)/final.def $(CHIP_DIR)/final.def scripts/route_layers.py,$(ROUTE_LAYER_LEFS))
+
+$(ANALYSIS_DIR)/route_layers.done: $(ANALYSIS_DIR)/route_layers.hash
+	$(call logged,$(ANALYSIS_DIR)/logs/route_layers_corr.log,python3 scripts/route_layers.py \
+	  --def $(CORR_DIR)/final.def $(ROUTE_LAYER_LEFS) --report $(ANALYSIS_DIR)/route_layers_corr.rpt)
+	$(call logged,$(ANALYSIS_DIR)/logs/route_layers_chip.log,python3 scripts/route_layers.py \
+	  --def $(CHIP_DIR)/final.def $(ROUTE_LAYER_LEFS) --report $(ANALYSIS_DIR)/route_layers_chip.rpt)
+	@touch $@
+
+route-layers: $(ANALYSIS_DIR)/route_layers.done
 flat-timing: $(ANALYSIS_DIR)/flat_timing.done
 clock-report: $(ANALYSIS_DIR)/clock_report.done
 power-windows: $(ANALYSIS_DIR)/power_windows.done
-analysis: flat-timing clock-report power-windows
+analysis: route-layers flat-timing clock-report power-windows

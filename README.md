@@ -89,6 +89,7 @@ working build from the routing of that run.
 | `make chip-finish` | fill, final database, netlists and extraction |
 | `make chip-gds` | chip GDS with the partition's layout, the seal ring and density fill |
 | `make scan-shift-corr`, `make scan-shift-chip`, `make four-state` | scan shift and four-state reset simulations of the final netlists |
+| `make route-layers` | signal wires, vias and port pins of both routed levels against the top routing layer |
 | `make flat-timing`, `make clock-report`, `make power-windows` | flat timing of both levels, clock insertion and gating, power of the workload's windows |
 | `make signoff` | all of the above and both sign-off runs (`SIGNOFF_RECORD=1` records their figures in `runs/signoff.csv`) |
 
@@ -116,16 +117,19 @@ is rebuilt from the committed files.
 
 Each failing sign-off item has its row in `signoff/pending`.
 
-- The locked routing limit puts the top layer at Metal5, and the chip's ports sit on the bond
-  pads' TopMetal2. This is the only item of the chip's sign-off that stays open.
+- The sign-off command's top-layer check counts the chip's ports as signal nets above Metal5,
+  because their pins sit on the bond pads' TopMetal2, where a pad's pin has to be. This is the
+  only item of the chip's sign-off that stays open, as a fault of the command. `make
+  route-layers` stands in for it: it reads both levels' routed DEFs and finds every signal wire
+  and via on Metal1 to Metal5, and each of the 30 port pins above Metal5 on a bond pad of its
+  own net. Its tests in `tests/` show it failing on a wire and a via above the top layer, on a
+  port away from its bond pad and on a via that it cannot read.
 - Partial-load power is 64.6% of full load against 40% (`runs/chip_power_study.rst`). Without
   layout the frozen RTL gives 39.6%, and on the chip the top's clock tree adds about 6.5 mW
   to the partial window. The best clock tree within the insertion limit saves 1.25 mW of it.
   A change of the solver that reaches 28.0% without layout was tried and not taken, because
   it broke setup on the phase tracks. Both levers together still leave the window over the
   limit, so the solver's registers and logic need a design change.
-- Flat timing finds the D pin of `u_core/u_sample_ready_sync/meta_q` unconstrained in shift.
-  Setup and hold are met flat in every mode.
 - The flow's finish stage reads its extraction at nominal, while sign-off scales the
   capacitance by 1.12 at the slow corner, so the flow's final setup reads about 0.3 ns better.
 - `make signoff` has not yet run from a clean checkout since the ECO stage changed.
