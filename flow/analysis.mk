@@ -1,7 +1,7 @@
 # Flat timing, clock report and power windows of the chip with the partition in place
 # (uses FORCE, input_hash and logged from flow/synth.mk, CORR_DIR and CHIP_DIR)
 
-.PHONY: route-layers flat-timing clock-report power-windows analysis
+.PHONY: antenna-strict route-layers flat-timing clock-report power-windows analysis
 
 ANALYSIS_DIR = build/analysis
 ANALYSIS_CHIP_NETLIST ?= $(CHIP_DIR)/final.v
@@ -84,6 +84,18 @@ $(ANALYSIS_DIR)/route_layers.done: $(ANALYSIS_DIR)/route_layers.hash
 	  --def $(CHIP_DIR)/final.def $(ROUTE_LAYER_LEFS) --report $(ANALYSIS_DIR)/route_layers_chip.rpt)
 	@touch $@
 
+# The kit's antenna deck made stricter, on the chip's GDS with the partition in it. It takes
+# about 35 minutes, so make signoff leaves it out.
+$(ANALYSIS_DIR)/antenna_strict.hash: FORCE
+	$(call input_hash,$(CHIP_DIR)/final.gds scripts/antenna_strict.py,antenna strict)
+
+$(ANALYSIS_DIR)/antenna_strict.done: $(ANALYSIS_DIR)/antenna_strict.hash
+	$(call logged,$(ANALYSIS_DIR)/logs/antenna_strict.log,python3 scripts/antenna_strict.py \
+	  --gds $(CHIP_DIR)/final.gds --top mahlab_chip --out-dir $(ANALYSIS_DIR)/antenna \
+	  --report $(ANALYSIS_DIR)/antenna_strict.rpt)
+	@touch $@
+
+antenna-strict: $(ANALYSIS_DIR)/antenna_strict.done
 route-layers: $(ANALYSIS_DIR)/route_layers.done
 flat-timing: $(ANALYSIS_DIR)/flat_timing.done
 clock-report: $(ANALYSIS_DIR)/clock_report.done

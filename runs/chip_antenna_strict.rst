@@ -1,0 +1,28 @@
+Chip: antenna ratios with the stricter deck
+===========================================
+
+Sign-off runs the kit's antenna deck, which passes the chip. That deck counts any diffusion
+on a net as protection from Metal1 on, including a driver that only a higher metal joins,
+so a gate can collect more metal during etch than the deck admits. ``make antenna-strict``
+(``scripts/antenna_strict.py``) runs the same deck with that protection taken out: only a
+diode larger than 0.16 um2 on the gate's own net counts. It ran on the chip's GDS of
+``chip_signoff_eco`` (the layout of commit ``669c8d6``, partition included), single-threaded,
+in about 35 minutes::
+
+    markers: 10 on 2 gate polygons
+    Ant.b_Metal3  polygon: (690.955,1936.05;690.955,1936.61;691.085,1936.61;691.085,1936.05)  cumulative ratio 256.3
+    Ant.b_Metal3  polygon: (690.955,1934.025;690.955,1935.01;691.085,1935.01;691.085,1934.025)  cumulative ratio 256.3
+    ...
+    antenna strict: FAIL (2 gate polygons over the limit)
+
+Both polygons are the fingers of one gate inside the SRAM ``u_core/u_maps/u_map3`` (mirrored,
+pins on its upper edge at y = 1975.4 um), 40 um behind the address pins near x = 690 um. Their
+area (0.201 um2) is the gate area that the SRAM's LEF gives its address inputs. The deck
+reads a Metal2 ratio of 62 and a Metal3 ratio of 193, so the cumulative Metal3 ratio is 256
+against the kit's 200. The same gate reports the same ratio on every higher metal, since
+the net's driver joins it only over Metal4 and Metal5, and the markers on those layers
+are the same gate again.
+
+The likeliest net is the address net ``A_ADDR[2]`` of that SRAM, which runs 184 um on Metal3
+from a repair buffer. The flow's own antenna check passes it as well. Nothing in the flow
+mends this kind of net yet, so the miss is listed in ``signoff/pending``.

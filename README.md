@@ -90,6 +90,7 @@ working build from the routing of that run.
 | `make chip-gds` | chip GDS with the partition's layout, the seal ring and density fill |
 | `make scan-shift-corr`, `make scan-shift-chip`, `make four-state` | scan shift and four-state reset simulations of the final netlists |
 | `make route-layers` | signal wires, vias and port pins of both routed levels against the top routing layer |
+| `make antenna-strict` | the kit's antenna deck on the chip's GDS with only a gate's own diode as protection (about 35 minutes, not part of `make signoff`) |
 | `make flat-timing`, `make clock-report`, `make power-windows` | flat timing of both levels, clock insertion and gating, power of the workload's windows |
 | `make signoff` | all of the above and both sign-off runs (`SIGNOFF_RECORD=1` records their figures in `runs/signoff.csv`) |
 
@@ -143,5 +144,9 @@ Each failing sign-off item has its row in `signoff/pending`.
 - The chip configuration adds timing entries that the locked limits lack (uncertainty of the
   sample and SPI clocks, budgets of the scan ports, board loads of the outputs other than
   `spi_miso`, shift-mode budgets of the front-end and SPI pins).
-- Not run: the stricter antenna deck from the kit's rule decks, ATPG and capture patterns for
-  the scan chains.
+- `make antenna-strict` finds one gate inside the SRAM `u_core/u_maps/u_map3`, behind an
+  address input, at a cumulative Metal3 antenna ratio of 256 against the kit's 200
+  (`runs/chip_antenna_strict.rst`). Sign-off's antenna deck passes it, because it counts the
+  net's driver as protection although only Metal4 and Metal5 join it, and the flow's own
+  antenna check passes it as well. The flow does not yet mend nets of this kind.
+- Not run: ATPG and capture patterns for the scan chains.
