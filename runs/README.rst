@@ -151,3 +151,12 @@ use estimated wires and ideal clocks.
      - 0
      - 0 (sign-off DRC with density)
      - 3.50 x 2.65 mm, 51.1% over the L
+   * - signoff_clean_checkout (make signoff, commit 8e34734)
+     - both
+     - GDS, partition SIGNOFF PASS, chip SIGNOFF OPEN on top_layer only
+     - +1.238 partition, +0.194 chip (sign-off func, slow)
+     - 0
+     - +0.075 partition, +0.051 chip
+     - 0
+     - 0 (sign-off DRC with density)
+     - 3.50 x 2.65 mm, 51.1% over the L

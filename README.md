@@ -11,8 +11,8 @@ northeast corner is kept free for a future RF front end.
 
 ![Routed chip](runs/chip_routed.png)
 
-The picture is the routed chip of run `chip_signoff_south`, before its final ECO, drawn
-from its GDS without fill and seal ring: the partition is the block on the south edge of the L, the SRAMs are the
+The picture is the routed chip of run `signoff_clean_checkout` (the same layout as
+`chip_signoff_eco`), drawn by `flow/corr/layout_picture.py` from its GDS without fill and seal ring: the partition is the block on the south edge of the L, the SRAMs are the
 striped blocks, and the north-east corner is kept empty.
 
 **Status: not signed off.** The RTL is frozen (`runs/rtl_freeze.rst`). The correlator
@@ -22,16 +22,21 @@ by its ECO stage, filled and streamed with its seal ring. Its whole `signoff run
 (`chip_signoff_eco`) passes every item but one: setup and hold in every mode, slew,
 capacitance, fanout, clock slew, DRC with density, LVS, IR drop, power, the rtl check,
 gatesim (BIST included), crossings, structure, equivalence, coverage and mutants. The item
-left open is the locked top layer, which counts the ports' bond pads on TopMetal2 as signal
-routing. Partial-load power is 64.6% of full load against 40% (`runs/chip_power_study.rst`).
-Every miss is listed in `signoff/pending`.
+left open is the top layer, where the command counts the ports' bond pads on TopMetal2 as
+signal routing; `make route-layers` stands in for it and passes. `make signoff` from a clean
+checkout of commit `8e34734` rebuilt both levels with the same figures
+(`runs/signoff_clean_checkout.rst`). Partial-load power is 64.6% of full load against 40%
+(`runs/chip_power_study.rst`), and a stricter antenna deck finds one gate over its ratio
+inside an SRAM (`runs/chip_antenna_strict.rst`). Every miss is listed in `signoff/pending`.
 
 ## Targets
 
 Figures come from the run records in `runs/`. The partition's are from its whole sign-off at
 commit `db99502` (`corr_signoff_scan`), the chip's from its whole sign-off and the project's
 netlist checks on the layout of commit `669c8d6` (`chip_signoff_eco`), both recorded in
-`runs/signoff.csv`, and the bench figures from `make ci`.
+`runs/signoff.csv`, and the bench figures from `make ci`. A clean checkout of commit
+`8e34734` rebuilt both layouts byte for byte, apart from dates, and repeated every figure
+(`signoff_clean_checkout`).
 
 | Target | Requirement | Measured | Run |
 |---|---|---|---|
@@ -66,13 +71,12 @@ placement (against the partition's placed views) with the floorplan check and it
 and `signoff run --early` on the placed chip. It took about 12 minutes on a clean checkout.
 
 `make signoff` builds both levels to GDS from a clean checkout, runs the whole sign-off of
-each, and then the netlist checks, flat timing, the clock report and the power windows. On a
-clean checkout of commit `825acab` with an empty HOME it ran whole in 3 hours 43 minutes at
-the default 4 threads: the partition gave SIGNOFF PASS and the chip SIGNOFF OPEN, both with
-exactly the figures of `corr_signoff_scan` and `chip_signoff_south`, and the two steps that
-failed were flat timing and the power windows, whose misses are pending. The ECO stage has
-changed since then, and the chip of `chip_signoff_eco` was built by the same make rules in a
-working build from the routing of that run.
+each, and then the netlist checks, the routing-layer check, flat timing, the clock report and
+the power windows. On a clean checkout of commit `8e34734` with an empty HOME and the default
+threads it ran in 4 hours 47 minutes: the partition gave SIGNOFF PASS and the chip SIGNOFF
+OPEN on the top layer alone, with exactly the figures of `corr_signoff_scan` and
+`chip_signoff_eco`, and every project check passed but the power windows, whose miss is
+pending (`runs/signoff_clean_checkout.rst`).
 
 | Command | What it does |
 |---|---|
@@ -133,7 +137,6 @@ Each failing sign-off item has its row in `signoff/pending`.
   limit, so the solver's registers and logic need a design change.
 - The flow's finish stage reads its extraction at nominal, while sign-off scales the
   capacitance by 1.12 at the slow corner, so the flow's final setup reads about 0.3 ns better.
-- `make signoff` has not yet run from a clean checkout since the ECO stage changed.
 - The ECO's repair reads the nets that it touches on Steiner estimates, which were about
   0.1 ns kinder than the extraction that follows, so its last two sessions repair with margins
   of 0.1 and 0.2 ns.
