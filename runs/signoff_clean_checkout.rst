@@ -61,5 +61,5 @@ The chip's project checks ran by their make rules in the same clone while its si
 running, so the sign-off script found them done.
 
 Run times: the partition to GDS and views 1,284 s, its sign-off 522 s, chip routing 6,942 s
-(5,409 s on a quieter machine before), the ECO stage 4,154 s summed over its sessions, the chip to GDS 12,501 s, and the whole run
+(5,409 s on a quieter machine before), the ECO stage 4,580 s summed over its sessions, the chip to GDS 12,501 s, and the whole run
 4 hours 47 minutes.
