@@ -23,6 +23,10 @@ against the kit's 200. The same gate reports the same ratio on every higher meta
 the net's driver joins it only over Metal4 and Metal5, and the markers on those layers
 are the same gate again.
 
-The likeliest net is the address net ``A_ADDR[2]`` of that SRAM, which runs 184 um on Metal3
-from a repair buffer. The flow's own antenna check passes it as well. Nothing in the flow
+The net is ``u_core/u_maps/u_map3/net20199``, the SRAM's ``A_ADDR[4]``. From the pin it runs
+on Metal2, then 178.6 um on Metal3, and reaches its driver (a ``buf_4`` added by the routing
+stage's repair) only over Metal4 and Metal5. The SRAM's LEF declares 12.2 um2 of Metal2 inside
+the macro behind that pin (a ratio of 61), and the 193 of Metal3 adds to it. The flow's own
+antenna check reads 194.3 at Metal3 and passes the net, because it leaves out the macro's
+metal behind the pin. Nothing in the flow
 mends this kind of net yet, so the miss is listed in ``signoff/pending``.

@@ -151,5 +151,5 @@ Each failing sign-off item has its row in `signoff/pending`.
   address input, at a cumulative Metal3 antenna ratio of 256 against the kit's 200
   (`runs/chip_antenna_strict.rst`). Sign-off's antenna deck passes it, because it counts the
   net's driver as protection although only Metal4 and Metal5 join it, and the flow's own
-  antenna check passes it as well. The flow does not yet mend nets of this kind.
+  antenna check leaves out the macro's metal behind the pin (`A_ADDR[4]`). The flow does not yet mend nets of this kind.
 - Not run: ATPG and capture patterns for the scan chains.
