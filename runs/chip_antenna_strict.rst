@@ -28,5 +28,5 @@ on Metal2, then 178.6 um on Metal3, and reaches its driver (a ``buf_4`` added by
 stage's repair) only over Metal4 and Metal5. The SRAM's LEF declares 12.2 um2 of Metal2 inside
 the macro behind that pin (a ratio of 61), and the 193 of Metal3 adds to it. The flow's own
 antenna check reads 194.3 at Metal3 and passes the net, because it leaves out the macro's
-metal behind the pin. Nothing in the flow
-mends this kind of net yet, so the miss is listed in ``signoff/pending``.
+metal behind the pin. Nothing in the flow mends this kind of net yet, so the miss is listed
+in ``signoff/pending``.

@@ -26,11 +26,12 @@ Results
 
 The partition repeated ``corr_signoff_scan`` exactly (SIGNOFF PASS, setup +1.2378 ns, hold
 +0.07528 ns, 22.743 mW, 15,811 synthesized cells), and its figures in ``runs/signoff.csv``
-did not change. Every chip ECO session reported the same figures as the working build's
-run of ``chip_signoff_eco``, only the run times differed.
+did not change. All 17 chip ECO sessions reported the same figures as the working build's run of
+``chip_signoff_eco``; only the run times differed.
 
-The chip's final DEF and netlist are byte for byte those of the working build, and its SPEF
-and GDS differ only in dates. Its sign-off (``-j 6``, 2,459 s) gave::
+At both levels the final DEF and netlist are byte for byte those of the working build, and
+the SPEF differs only in its date line. The GDS files differ in a few thousand bytes, which
+were not inspected; sign-off's DRC and LVS passed on the rebuilt ones. Its sign-off (``-j 6``, 2,459 s) gave::
 
     SIGNOFF OPEN mahlab_chip (not signed off): 28 passed; open: routing; not applicable:
     lock, frozen, rebuilt, faults, record
@@ -61,5 +62,6 @@ The chip's project checks ran by their make rules in the same clone while its si
 running, so the sign-off script found them done.
 
 Run times: the partition to GDS and views 1,284 s, its sign-off 522 s, chip routing 6,942 s
-(5,409 s on a quieter machine before), the ECO stage 4,580 s summed over its sessions, the chip to GDS 12,501 s, and the whole run
-4 hours 47 minutes.
+(5,409 s in the clean run of ``825acab``, with fewer other jobs on the machine), the ECO
+stage 4,580 s summed over its sessions, the chip to GDS 12,501 s, and the whole run 4 hours
+47 minutes.

@@ -12,8 +12,9 @@ northeast corner is kept free for a future RF front end.
 ![Routed chip](runs/chip_routed.png)
 
 The picture is the routed chip of run `signoff_clean_checkout` (the same layout as
-`chip_signoff_eco`), drawn by `flow/corr/layout_picture.py` from its GDS without fill and seal ring: the partition is the block on the south edge of the L, the SRAMs are the
-striped blocks, and the north-east corner is kept empty.
+`chip_signoff_eco`), drawn by `flow/corr/layout_picture.py` from its GDS without fill and
+seal ring: the partition is the block on the south edge of the L, the SRAMs are the striped
+blocks, and the north-east corner is kept empty.
 
 **Status: not signed off.** The RTL is frozen (`runs/rtl_freeze.rst`). The correlator
 partition is routed to GDS with its four scan chains stitched, and its whole `signoff run`
@@ -35,8 +36,8 @@ Figures come from the run records in `runs/`. The partition's are from its whole
 commit `db99502` (`corr_signoff_scan`), the chip's from its whole sign-off and the project's
 netlist checks on the layout of commit `669c8d6` (`chip_signoff_eco`), both recorded in
 `runs/signoff.csv`, and the bench figures from `make ci`. A clean checkout of commit
-`8e34734` rebuilt both layouts byte for byte, apart from dates, and repeated every figure
-(`signoff_clean_checkout`).
+`8e34734` rebuilt both levels' final DEFs and netlists byte for byte, and their SPEFs apart
+from the date line, and repeated every figure (`signoff_clean_checkout`).
 
 | Target | Requirement | Measured | Run |
 |---|---|---|---|
@@ -151,5 +152,6 @@ Each failing sign-off item has its row in `signoff/pending`.
   address input, at a cumulative Metal3 antenna ratio of 256 against the kit's 200
   (`runs/chip_antenna_strict.rst`). Sign-off's antenna deck passes it, because it counts the
   net's driver as protection although only Metal4 and Metal5 join it, and the flow's own
-  antenna check leaves out the macro's metal behind the pin (`A_ADDR[4]`). The flow does not yet mend nets of this kind.
+  antenna check leaves out the macro's metal behind the pin (`A_ADDR[4]`). The flow does not
+  yet mend nets of this kind.
 - Not run: ATPG and capture patterns for the scan chains.
