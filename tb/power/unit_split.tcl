@@ -2,8 +2,8 @@
 
 source [file join [file dirname [info script]] window_power.tcl]
 
-set unit_prefix "[flat_setting POWER_SPLIT_UNIT]/"
-set split_file [flat_setting POWER_SPLIT_RESULT]
+set unit_prefix "[script_setting POWER_SPLIT_UNIT]/"
+set split_file [script_setting POWER_SPLIT_RESULT]
 
 # Generate indices are dropped, so the ten tracks count as one block
 proc merged_name {name} {

@@ -3,8 +3,8 @@
 set ::flat_library 1
 source [file join [file dirname [info script]] .. .. scripts flat_timing.tcl]
 
-set activity_file [flat_file POWER_ACTIVITY]
-set result_file [flat_setting POWER_RESULT]
+set activity_file [script_file POWER_ACTIVITY]
+set result_file [script_setting POWER_RESULT]
 read_flat_design typ
 
 # Nets by the names that the simulation gives them
@@ -61,7 +61,7 @@ report_power -format json -digits 6 > $result_file.json
 captured {report_worst_slack -max}
 set scene [sta::cmd_scene]
 set units [dict create]
-set instance_file [flat_setting POWER_INSTANCES none]
+set instance_file [script_setting POWER_INSTANCES none]
 if {$instance_file ne "none"} {
   set instance_channel [open $instance_file w]
 }
