@@ -13,7 +13,7 @@ import sys
 import zlib
 from pathlib import Path
 
-from analysis_inputs import is_development, missing_inputs, parse_arguments, write_report
+from analysis_inputs import development_reason, is_development, missing_inputs, parse_arguments, write_report
 from power_windows import (PROJECT, STANDARD_CELL_GROUPS, TYPICAL_LIBERTY, WINDOWS, Miss, build_bench, log,
                            run, window_power, workload_activity)
 
@@ -388,7 +388,7 @@ def main():
     figures_text = (f"full load {full * 1e3:.2f} mW, static drop at 1.25 times full load "
                     + ", ".join(f"{rail} {combined_drops[rail, '1.25 full']:.3f}%" for rail in RAILS) + " (limit 2%)")
     if development:
-        verdict = f"power report: DEVELOPMENT (no chip parasitics, not a sign-off figure), {figures_text}"
+        verdict = f"power report: DEVELOPMENT ({development_reason(args)}, not a sign-off figure), {figures_text}"
     elif misses:
         verdict = f"power report: FAIL, {figures_text}"
     else:
