@@ -930,10 +930,15 @@ k of both SRAMs together holds samples 32k to 32k+31. A burst of
 Timing of the first sample: after the capture starts, the sample domain sees
 the start through a two-stage synchronizer and raises ``fe_en[1]`` after the
 rising edge E0 of ``fe_clk`` at which it becomes active. The sample captured
-on the next rising edge (E1) is sample 0 of the burst. A front end that
-changes its data on the falling edge of ``fe_clk`` therefore presents sample 0
-after the first falling edge at which it sees ``fe_en[1]`` high. ``fe_en[1]``
-falls within four ``fe_clk`` periods after the last sample of the burst.
+on the next rising edge (E1) is sample 0 of the burst: the sample that the
+front end launches 2 to 24 ns after E0, within the sample input budget (see
+the integration notes, Interface timing). ``fe_en[1]`` may reach its pin up to
+20 ns after E0, so it marks the burst but cannot hold back the sample launched
+at E0; the front end streams while ``fe_en[0]`` is high. ``fe_en[1]`` falls
+within four ``fe_clk`` periods after the last sample of the burst. The bench's
+front-end model changes its outputs on the falling edge of ``fe_clk``, 30.5 ns
+after the rising edge and so outside that budget: it models the order of the
+samples at RTL without pin delays, not their timing.
 ``STATUS.burst_valid`` is set when the last word has been written and cleared
 when a capture starts.
 

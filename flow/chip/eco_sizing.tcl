@@ -71,10 +71,13 @@ if {$step eq "find"} {
     if {![regexp {^(\S+)/(\w+)\s+[-0-9.]+\s+[-0-9.]+\s+-[0-9.]+ \(VIOLATED\)$} $line -> name pin]} {
       error "eco sizing: unread line in $report: $line"
     }
-    set inst [$block findInst $name]
-    if {$inst eq "NULL"} {
+    # The report gives the timer's name; the database escapes the brackets of a bus bit
+    set sta_inst [sta::find_instance $name]
+    if {$sta_inst in {NULL {}}} {
       error "eco sizing: no instance $name"
     }
+    set inst [sta::sta_to_db_inst $sta_inst]
+    set name [$inst getName]
     set master [[$inst getMaster] getName]
     if {[string match PAD* [[$inst getMaster] getType]]} {
       continue
