@@ -519,7 +519,7 @@ report_worst_slack -min -digits 3
 # Setup at the slow corner and hold at the fast one. The hold margin covers the step from
 # placement estimates to extracted wires.
 set start [clock seconds]
-repair_design -slew_margin 20 -cap_margin 20
+repair_design_all -slew_margin 20 -cap_margin 20
 repair_timing -setup -setup_margin 0.1 -repair_tns 100
 stage_log "setup repair [expr {[clock seconds] - $start}] s"
 

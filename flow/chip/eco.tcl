@@ -535,7 +535,7 @@ if {![chip_setting ECO_SETUP_BUFFERING 1]} {
   lappend setup_options -skip_buffering
 }
 if {$mode ne "shift"} {
-  repair_design -slew_margin 10 -cap_margin 10
+  repair_design_all -slew_margin 10 -cap_margin 10
   repair_timing -setup -setup_margin [chip_setting ECO_SETUP_MARGIN 0.0] -max_passes 4 {*}$setup_options
 }
 

@@ -54,7 +54,7 @@ read_sdc $sdc_file
 # Repair and legalization
 set start [clock seconds]
 estimate_parasitics -placement
-repair_design -slew_margin 20 -cap_margin 20
+repair_design_all -slew_margin 20 -cap_margin 20
 
 # Setup repair before legalization: the placer alone leaves weak drivers on nets that
 # cross the L.

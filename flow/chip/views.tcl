@@ -79,6 +79,25 @@ proc read_chip_libs {corners} {
   }
 }
 
+# repair_design leaves a net alone while case analysis holds it constant, and the SDC
+# holds test_mode (and scan_en in func and bist): the test_mode pad then drove 86 pins
+# across the chip unbuffered, with a 4.3 ns edge against the pad's 1.2 ns limit. The
+# held ports are set free for the repair and held again at the same value after it.
+proc repair_design_all {args} {
+  set held {}
+  foreach port {test_mode scan_en} {
+    set value [sta::pin_sim_logic_value [sta::get_port_pin [get_ports $port]]]
+    if {$value in {0 1}} {
+      lappend held $port $value
+      unset_case_analysis [get_ports $port]
+    }
+  }
+  repair_design {*}$args
+  foreach {port value} $held {
+    set_case_analysis $value [get_ports $port]
+  }
+}
+
 proc chip_setting {name default} {
   if {[info exists ::env($name)] && $::env($name) ne ""} {
     return $::env($name)
