@@ -223,3 +223,21 @@ use estimated wires and ideal clocks.
      - 0
      - 0 (sign-off DRC with density)
      - 3.50 x 2.65 mm, 51.1% over the L
+   * - release_1_0 (commit bd786a5, clean checkout, make signoff and --release)
+     - both
+     - GDS; partition SIGNOFF PASS (also --release); chip SIGNOFF FAIL on electrical (test_mode net slew) with top_layer open; power windows 39.1% partial / full with the mended scripts; stricter antenna deck 4 polygons at 200.2 and 200.4
+     - +1.238 partition, +0.253 chip (sign-off, slow)
+     - 0
+     - +0.075 partition, +0.036 chip (shift, fast)
+     - 0 (global route)
+     - 0 (sign-off DRC with density)
+     - 3.50 x 2.65 mm
+   * - chip_flow_liberty (trial branch with sign-off's standard-cell Liberty in the flow, not in the main line)
+     - both
+     - GDS for the chip's ECO and finish; sign-off slack and electrical groups only on the chip
+     - +0.856 partition, -0.006 chip (sign-off, slow)
+     - -0.006 chip
+     - +0.054 partition, -0.054 chip (shift, slow)
+     - 0
+     - not run
+     - 3.50 x 2.65 mm
