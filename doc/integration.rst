@@ -258,11 +258,11 @@ Supplies
 Every pad cell takes all four supplies from rails that run through the pad
 cells and fillers around the whole ring. The core grid is
 joined to the VDD and VSS pads by straps from their core-side pins. The static IR
-drop of the routed chip, fed at these pads, is 0.569% on VSS and 0.514% on VDD
+drop of the routed chip, fed at these pads, is 0.553% on VSS and 0.500% on VDD
 at full load against a 1.1% share for the top level, and the chip draws
-39.19 mW at full load at the typical corner (run ``chip_signoff_eco``). We
-have not checked any order between the two supplies, so the board should have
-both stable before it releases ``rst_n``.
+38.17 mW at full load at the typical corner (sign-off of release 1.0). No order
+between the two supplies has been checked, so the board should have both stable
+before it releases ``rst_n``.
 
 Power-up and reset
 ------------------
@@ -362,9 +362,11 @@ Their 4 mA pads take about 9.1 ns into 10 pF with 14 ns edges (below), which
 the 20 ns bound covers. On the placement named below, ``irq`` reaches its pin
 11.4 ns and ``fe_en[0]`` 11.8 ns after their registers' clock pins.
 
-The routed chip last met every budget in run ``chip_signoff_eco``. Commit
-a7312e7 then gave ``scan_en`` its budget in shift and moved ``scan_out`` to
-16 mA pads, and the chip has not been signed off since.
+The routed chip of release 1.0 (commit ``bd786a5``, run record "Release 1.0")
+meets every budget above in every mode at every corner: its sign-off's slack
+check passes. A mode-0 host that changes ``spi_mosi`` on the falling edge of
+``spi_sclk`` does so 25 ns after the rising edge at 20 MHz, 3 ns past the
+22 ns budget; the chip is timed against the budget, not against that edge.
 
 Output pads
 ~~~~~~~~~~~
@@ -436,16 +438,16 @@ SPI domains take ``clk`` through their test clock muxes.
    * - 4 to 7
      - ``scan_in[7:4]`` to ``scan_out[7:4]``
      - ``mahlab_chip``
-     - 1,284, 1,285, 1,285, 1,285
+     - 1,227, 1,227, 1,227, 1,227
 
-The lengths are from the scan reports of both levels' placements at commit
-41de4bf, and agree with runs ``corr_signoff_scan`` (753 and 754) and
-``chip_signoff_first`` (1,284 and 1,285). The top's 5,139 flops are cut into
-four equal chains. Chain 4 also holds the sample-domain and SPI-domain flops,
-with a lockup latch at each of its three changes of clock domain. All 8,154
+The lengths are those of release 1.0 (commit ``bd786a5``), as its scan shift
+simulations of the final netlists count them; chain 4 holds three lockup
+latches besides its 1,227 flops. The top's 4,908 flops are cut into four equal
+chains. Chain 4 also holds the sample-domain and SPI-domain flops,
+with a lockup latch at each of its three changes of clock domain. All 7,923
 scan flops of both levels are on a chain, and every chain shifted correctly on
-the final netlists of run ``chip_signoff_eco``. A full load of the longest
-chain takes 1,285 cycles, 51.4 us at 25 MHz. No ATPG pattern set has been
+the final netlists of release 1.0. A full load of the longest chain takes 1,227
+cycles, 49.1 us at 25 MHz. No ATPG pattern set has been
 generated.
 
 Memory BIST runs in functional mode at 117.5 MHz and is driven over SPI. The
@@ -557,17 +559,21 @@ of both rails through both levels is written beside the report.
 Open items
 ----------
 
-The layout delivered today is that of commit ``7e144a4`` (run record "Chip: SRAM antenna
-diodes, test-mode constraints and an ECO sizing step"). The chip is not signed off:
+The layout delivered is that of release 1.0, commit ``bd786a5`` (run record "Release 1.0").
+The chip is not signed off:
 
-* Partial-load power is 64.7% of full load on that layout against 40%. The solver and clock
-  network change in the current RTL and flow gives 37.1% at the clock tree stage and has not
-  been routed, so the hand-off views of the current RTL do not exist yet.
+* Sign-off's electrical check fails on the ``test_mode`` net, which the pad drives
+  unbuffered to 86 pins with a 4.3 ns edge (limit 1.2 ns at the pad). ``test_mode`` is a
+  board strap held constant in each mode, so no timed path runs through it, but the edge
+  breaks the cells' slew limits. The flow's fix is committed and has not been laid out.
 * The sign-off command counts the bond pads' TopMetal2 port pins as signal routing above
   Metal5; the project's routing-layer check stands in and passes.
-* The flow's last setup figure (finish, +0.041 ns) is about 0.24 ns below sign-off's
-  (+0.282 ns) on the same layout; integration should time the hand-off views, not the flow's
-  reports.
+* The stricter antenna deck finds two standard-cell gates at cumulative ratios of 200.2 and
+  200.4 against 200.
+* Hold in shift at the fast corner is +0.036 ns.
+* The flow's last setup figure is 0.17 ns below sign-off's on the same layout, because the
+  flow reads a later revision of the cells' Liberty than sign-off; integration should time
+  the hand-off views, not the flow's reports.
 * The 10 pF board load lies above the output pads' own Liberty limits, inside their delay
   tables; the delays and edges above come from those tables.
 * No ATPG pattern set exists yet; scan is shown only by shifting every chain.

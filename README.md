@@ -11,61 +11,64 @@ northeast corner is kept free for a future RF front end.
 
 ![Routed chip](runs/chip_routed.png)
 
-The picture is the routed chip of run `chip_signoff_antenna` (the layout of commit
-`7e144a4`), drawn by `flow/corr/layout_picture.py` from its GDS without fill and seal ring:
-the partition is the block on the south edge of the L, the SRAMs are the striped blocks,
-and the north-east corner is kept empty.
-
-**Status: not signed off.** The last layout is that of commit `7e144a4`
-(`runs/chip_signoff_antenna.rst`): both levels rebuilt from synthesis, with `scan_out` on
-16 mA pads, `scan_en` timed in shift at both levels, `rst_n` held high in shift, a diode
-beside every SRAM input whose antenna ratio with the macro's own metal reaches 180, and an
-ECO sizing step. The partition's whole `signoff run` gives SIGNOFF PASS (28 passed). The
-chip's gives SIGNOFF OPEN with 30 items passed and only the top layer open, where the
-command counts the ports' bond pads on TopMetal2 as signal routing (`make route-layers`
-stands in and passes); both runs are recorded in `runs/chip_signoff_antenna.rst`. The stricter antenna deck now finds no gate over its
-ratio. Partial-load power on that layout is still 64.7% of full load against 40%. The
-current RTL and flow change the solver and the top's clock network for that budget
-(`runs/chip_power_rtl.rst`, `runs/chip_power_round2.rst`, `runs/chip_clock_tree_plan.rst`,
-reviewed in `doc/design_review.rst`): at the clock tree stage with placement estimates the
-partial window is 37.1% of full load, but the change is not routed yet, so the layout,
-sign-off and hand-off figures below belong to `7e144a4` and not to the current RTL. The
-last `make signoff` from a clean checkout was of commit `8e34734`
-(`runs/signoff_clean_checkout.rst`). Every miss is listed in `signoff/pending`.
+The routed chip of release 1.0 (commit `bd786a5`, run `release_1_0`), drawn by
+`flow/corr/layout_picture.py` from its GDS without fill and seal ring: the partition is the
+block on the south edge of the L, the SRAMs are the striped blocks, and the north-east corner
+is kept empty.
 
 ## Targets
 
-Figures come from the run records in `runs/`. Layout figures are from the whole sign-off
-runs and the project's checks on the layout of commit `7e144a4` (`chip_signoff_antenna`,
-recorded in `runs/signoff.csv`); the partition's layout is that of the same run. Bench,
-coverage and mutant figures are from the current RTL, which adds the solver change to that
-layout's RTL.
+Every figure below comes from release 1.0: `make signoff` on a clean checkout of commit
+`bd786a5` and `signoff run --release` on each level in the same clone
+(`runs/release_1_0.rst`, figures recorded in `runs/signoff.csv`), except where the Run column
+names another run. Power windows and the power report failed inside that run on a script
+fault and were run again by their make rules on its build with the mended scripts of commit
+`5bec8f3`.
 
-| Target | Requirement | Measured | Run |
-|---|---|---|---|
-| Cycles a pass (full burst) | at most 536 | 519 | bench `+test=workload` |
-| Solve cycles a hypothesis | at most 1.05 | 1.022 (1,360 / 1,331); 1.023 (1,362) on the layout's RTL | bench `+test=workload` |
-| Full partial grid (10 sats, 8 bins, 960 phases) | 4,800 passes at 16 lanes, at most 536 cycles each (2.57 M) | 2,486,470 cycles (518 a pass) | `make full-grid` |
-| Cells, both levels | about 32,000 | 39,324 without buffers and ties (15,105 partition, 24,219 top) on the layout's RTL | `make synth-corr synth-chip`, sign-off `all_levels_cells` |
-| Setup at the slow corner, partition | met | +1.238 ns (func, extracted) | `chip_signoff_antenna` (partition run) |
-| Setup at the slow corner, chip | met | +0.282 ns (every mode); flat through the partition +0.305 ns with the flow's extraction at nominal | `chip_signoff_antenna`, `make flat-timing` |
-| Hold at the fast corner | met | partition +0.075 ns; chip +0.032 ns (shift), +0.050 ns (func and bist) | as above |
-| Clock insertion, flat from the clk pad | at most 3.5 ns | 3.128 ns latest; 3.136 ns at the tree stage on the current RTL and tree | `make clock-report` on `chip_signoff_antenna`, `chip_power_round2` |
-| Flops behind clock gates | at least 92% | 99.5% (8,111 of 8,154 flops, both levels); 99.6% on the current RTL | `make clock-report` |
-| Utilization over the L | 52% | 51.1% (die 3.50 x 2.65 mm, L of 4.656 mm2) | `chip_floorplan_south` |
-| Global route overflow | none | 0 at both levels | `chip_floorplan_south`, `corr_route` |
-| Mutants caught | 85% and 70% | chip 96.7% and 100% (one survivor, reason in `tb/README.rst`) | `signoff run --only mutants` (`chip_bench_phase_wrap`, `chip_power_round2`) |
-| Coverage, lines and branches | 90% | chip RTL 99.4% and 98.6%; partition 100% and 99.4% | `signoff run --only coverage` |
-| Full-load power | reported | chip 39.47 mW with the partition's 22.74 mW (sign-off, typical corner); standard cells 28.03 mW | `chip_signoff_antenna`, `make power-windows` |
-| Idle power (capture only) | at most 15% of full load | 5.6% (1.58 of 28.03 mW) | `make power-windows` on `chip_signoff_antenna` |
-| Partial-load power (solver only) | at most 40% of full load | 64.7% (18.13 of 28.03 mW) on the routed layout: missed; 37.1% (9.81 of 26.46 mW) at the tree stage on the current RTL, not routed | `make power-windows` on `chip_signoff_antenna`; `chip_power_round2` |
-| Static IR drop | 0.5% partition, 1.1% top | partition 0.077%; top 0.569% | sign-off on `chip_signoff_antenna` |
-| Static IR drop through both levels at 1.25 times full load | at most 2% | 0.847% (VSS), 0.770% (VDD) | `make power-report` on `chip_signoff_antenna` |
-| Antenna, stricter deck (only a gate's own diode protects it) | ratio at most 200 | 0 markers | `make antenna-strict` on `chip_signoff_antenna` |
-| DRC and LVS | clean | partition clean; chip DRC clean (density on), LVS 28 of 28 | `chip_signoff_antenna` |
-| Scan shift on the final netlists | every chain | 8 chains shift correctly (spi_cs_n low and high), 8,154 of 8,154 flops on a chain | `make scan-shift-corr scan-shift-chip` on `chip_signoff_antenna` |
-| Four-state reset | no control output unknown | all 12 control outputs known, no state element left unknown | `make four-state` |
-| Memory BIST on the final netlist | passing | passes, with the bench's other runs, from three random starts and all ones | sign-off gatesim |
+| Target | Requirement | Measured | Run | Commit |
+|---|---|---|---|---|
+| Cycles a pass (full burst) | at most 536 | 519 | sign-off bench, `+test=workload` | `bd786a5` |
+| Solve cycles a hypothesis | at most 1.05 | 1.022 (1,360 / 1,331) | sign-off bench, `+test=workload` | `bd786a5` |
+| Full partial grid (10 sats, 8 bins, 960 phases) | 4,800 passes of at most 536 cycles (2.57 M) | 2,486,470 cycles (518 a pass) | `make full-grid` (`chip_signoff_antenna`) | `7e144a4` |
+| Cells, both levels | about 32,000 | 40,062 logic cells without buffers and ties (15,105 partition, 24,957 top) | `release_1_0` | `bd786a5` |
+| Setup at the slow corner, partition | met | +1.238 ns | `release_1_0` | `bd786a5` |
+| Setup at the slow corner, chip | met | +0.253 ns (every mode); flat through the partition +0.382 ns | `release_1_0`, `make flat-timing` | `bd786a5` |
+| Hold at the fast corner | met | partition +0.075 ns; chip +0.036 ns (shift), +0.056 ns (func and bist) | `release_1_0` | `bd786a5` |
+| Clock insertion, flat from the clk pad | at most 3.5 ns | 3.066 ns latest | `make clock-report` | `bd786a5` |
+| Flops behind clock gates | at least 92% | 99.6% (7,890 of 7,923 flops, both levels) | `make clock-report` | `bd786a5` |
+| Global route overflow | none | 0 at both levels | `release_1_0` | `bd786a5` |
+| Mutants caught | 85% and 70% | chip 96.7% and 100% (one survivor, reason in `tb/README.rst`) | sign-off mutants | `bd786a5` |
+| Coverage, lines and branches | 90% | chip RTL 99.4% and 98.6%; partition 100% and 99.4% | sign-off coverage | `bd786a5` |
+| Full-load power | reported | chip 38.17 mW with the partition's 22.74 mW (sign-off, typical corner); standard cells 26.52 mW | `release_1_0`, `make power-windows` | `bd786a5` (scripts `5bec8f3`) |
+| Idle power (capture only) | at most 15% of full load | 3.9% (1.03 of 26.52 mW) | `make power-windows` | `bd786a5` (scripts `5bec8f3`) |
+| Partial-load power (solver only) | at most 40% of full load | **39.1%** (10.38 of 26.52 mW) | `make power-windows` | `bd786a5` (scripts `5bec8f3`) |
+| Static IR drop | 0.5% partition, 1.1% top | partition 0.077%; top 0.553% (VSS), 0.500% (VDD) | `release_1_0` | `bd786a5` |
+| Static IR drop through both levels at 1.25 times full load | at most 2% | 0.826% (VSS), 0.751% (VDD); at full load 0.660% and 0.601% | `make power-report` | `bd786a5` (scripts `5bec8f3`) |
+| Antenna, stricter deck (only a gate's own diode protects it) | ratio at most 200 | **missed**: 4 gate polygons at 200.2 and 200.4 | `make antenna-strict` | `bd786a5` |
+| Slew, capacitance and fanout limits | met | **missed**: slew at 86 pins on the unbuffered `test_mode` net | `release_1_0` | `bd786a5` |
+| DRC and LVS | clean | partition clean; chip DRC clean (density on), LVS clean | `release_1_0` | `bd786a5` |
+| Scan shift on the final netlists | every chain | 8 chains shift correctly (spi_cs_n low and high), 7,923 of 7,923 flops on a chain | `make scan-shift-corr scan-shift-chip` | `bd786a5` |
+| Four-state reset | no control output unknown | every control output known | `make four-state` | `bd786a5` |
+| Memory BIST on the final netlist | passing | passes, with the bench's other runs | sign-off gatesim | `bd786a5` |
+
+## Release 1.0
+
+**The chip is not signed off.** Release 1.0 is commit `bd786a5`. The partition gives SIGNOFF
+PASS, with `--release` too. The chip gives SIGNOFF FAIL: its electrical check finds the
+`test_mode` net unbuffered (the flow held it constant while repairing), and under
+`--release` the top-layer item, a fault of the command, fails as well. The stricter antenna
+deck finds two standard-cell gates just over its ratio. Partial-load power, the main aim of
+this layout, is 39.1% of full load against 40%. Commits after the release mend the power
+scripts, free held ports for the flow's repair and mend the ECO sizing step; no layout has
+been built with the last two yet. The record is `runs/release_1_0.rst`; every miss has its
+row in `signoff/pending`.
+
+Closed with this release: the partial-load power budget on the routed chip (the solver,
+map read path and clock network change, `runs/chip_power_rtl.rst`,
+`runs/chip_power_round2.rst`, `runs/chip_clock_tree_plan.rst`), the SRAM inputs' antenna
+ratios, the timing exception table, `scan_en` timed in shift, the output pads' drive for
+10 pF, the hand-off views, the power and IR reports and the integration notes. Open: the
+items in the list at the end of this file.
 
 ## Build and test
 
@@ -77,14 +80,10 @@ and `signoff run --early` on the placed chip. It took about 12 minutes on a clea
 
 `make signoff` builds both levels to GDS from a clean checkout, runs the whole sign-off of
 each, and then the netlist checks, the routing-layer check, the stricter antenna deck, flat
-timing, the clock report, the power windows, the power report and the hand-off views. The
-antenna deck, the ECO sizing step, the power report and the hand-off views were added after
-the run below, and no clean-checkout run has been made since; the antenna deck takes about
-30 minutes more. On a clean checkout of commit `8e34734` with an
-empty HOME and the default threads it ran in 4 hours 47 minutes: the partition gave SIGNOFF
-PASS and the chip SIGNOFF OPEN on the top layer alone, with exactly the figures of
-`corr_signoff_scan` and `chip_signoff_eco`, and every project check passed but the power
-windows, whose miss is pending (`runs/signoff_clean_checkout.rst`).
+timing, the clock report, the power windows, the power report and the hand-off views. On a
+clean checkout of commit `bd786a5` (release 1.0) with an empty HOME and the default threads
+it ran in 3 hours 26 minutes, with the project checks also started by their make rules in
+the same clone while the chip's sign-off ran (`runs/release_1_0.rst`).
 
 | Command | What it does |
 |---|---|
@@ -135,25 +134,36 @@ is rebuilt from the committed files.
 Each failing sign-off item has its row in `signoff/pending`.
 
 - The sign-off command's top-layer check counts the chip's ports as signal nets above Metal5,
-  because their pins sit on the bond pads' TopMetal2, where a pad's pin has to be. This is the
-  only item of the chip's sign-off that stays open, as a fault of the command. `make
+  because their pins sit on the bond pads' TopMetal2, where a pad's pin has to be. It stays
+  open as a fault of the command (retried with signoff 1.6d on release 1.0: same fault), and
+  fails under `--release`. `make
   route-layers` stands in for it: it reads both levels' routed DEFs and finds every signal wire
   and via on Metal1 to Metal5, and each of the 30 port pins above Metal5 on a bond pad of its
   own net. Its tests in `tests/` show it failing on a wire and a via above the top layer, on a
   port away from its bond pad and on a via that it cannot read.
-- Partial-load power is 64.7% of full load against 40% on the last layout
-  (`runs/chip_signoff_antenna.rst`). The current RTL and flow change the solver (registers
-  that load only on change, the phase kept relative to the window, reads only when the sample
-  changes) and build the top's clock network from its gates; the plan and both rounds were
-  reviewed (`doc/design_review.rst`). At the clock tree stage with placement estimates the
-  window is 37.1% of full load (9.81 of 26.46 mW, `runs/chip_power_round2.rst`). Routing
-  added about 2.6 points before, so the routed chip is expected near 39.7%. The change is not
-  yet routed or signed off, and the clock network (2.82 mW) and map read path (1.91 mW) are
-  still over their budget shares.
-- The finish stage now reads its extraction with sign-off's capacitance scaling, but its last
-  setup figure on the last layout (+0.041 ns) is still 0.24 ns below sign-off's (+0.282 ns),
-  not within the 25 ps asked of the flow. Sign-off extracts each corner in a session of its
-  own; the cause of the gap was not traced.
+- The chip's electrical check fails on release 1.0: the `test_mode` pad drives 86 pins
+  unbuffered, with a 4.3 ns edge. The flow held `test_mode` at 0 by case analysis while it
+  repaired, and `repair_design` leaves a constant net alone; it reported the miss from
+  placement on and nothing stopped on it. Commit `539a329` frees the held ports for the
+  repair (on the release's placement the pad's net then keeps 3 loads), but no layout has
+  been built with it.
+- The stricter antenna deck finds two standard-cell gates at cumulative ratios 200.2 and
+  200.4 against 200 on release 1.0. The ECO puts diodes only at SRAM inputs.
+- The flow's last setup figure is 0.17 ns below sign-off's (ECO +0.082 ns, sign-off
+  +0.253 ns), not within the 25 ps asked. The cause is the standard cells' Liberty: the flow
+  reads the kit's revision 0.1.4, sign-off the flow platform's revision 0.1.3, with the same
+  layout and extraction giving exactly sign-off's figures once the flow's session reads
+  sign-off's file. A trial layout with that file agreed with sign-off to 1 ps but missed
+  setup by 6 ps and hold in shift at the slow corner by 54 ps, so the main line keeps the
+  kit's file for now (`runs/chip_flow_liberty.rst`).
+- Hold in shift at the fast corner is +0.036 ns on release 1.0, below the +0.05 ns asked of
+  the closing run; the ECO's hold margin of 0.03 ns reads the kit's slower Liberty.
+- The power windows and power report failed inside the release run on a script fault (two
+  helper names left behind by a refactor, and no landing check runs those scripts); the
+  figures above come from the mended scripts on the release's build.
+- Partial-load power meets its 40% with 0.23 mW to spare; the solver (4.69 mW), the map read
+  path (2.17 mW) and the clock network (2.93 mW) are each over their share of the
+  specification's 36% aim.
 - The ECO's repair reads the nets that it touches on Steiner estimates, which were about
   0.1 ns kinder than the extraction that follows, so its last two sessions repair with margins
   of 0.1 and 0.2 ns.
