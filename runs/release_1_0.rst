@@ -94,7 +94,7 @@ Project checks
    * - Hand-off views
      - PASS: 22 files with their manifest
 
-The power windows and power report scripts called two helpers under names that the
+The power windows and power report scripts called two shared Tcl procedures by names that the
 refactor of ``bd786a5`` had changed. The call sites were mended after the release, and
 both checks were then run by their make rules on the release's own build, unchanged:
 

@@ -159,7 +159,7 @@ Each failing sign-off item has its row in `signoff/pending`.
 - Hold in shift at the fast corner is +0.036 ns on release 1.0, below the +0.05 ns asked of
   the closing run; the ECO's hold margin of 0.03 ns reads the kit's slower Liberty.
 - The power windows and power report failed inside the release run on a script fault (two
-  helper names left behind by a refactor, and no landing check runs those scripts); the
+  procedure names left behind by a refactor, and no landing check runs those scripts); the
   figures above come from the mended scripts on the release's build.
 - Partial-load power meets its 40% with 0.23 mW to spare; the solver (4.69 mW), the map read
   path (2.17 mW) and the clock network (2.93 mW) are each over their share of the
