@@ -159,8 +159,11 @@ Each failing sign-off item has its row in `signoff/pending`.
 - Hold in shift at the fast corner is +0.036 ns on release 1.0, below the +0.05 ns asked of
   the closing run; the ECO's hold margin of 0.03 ns reads the kit's slower Liberty.
 - The power windows and power report failed inside the release run on a script fault (two
-  procedure names left behind by a refactor, and no landing check runs those scripts); the
-  figures above come from the mended scripts on the release's build.
+  procedure names left behind by a refactor, in scripts that no landing check ran); the
+  figures above come from the mended scripts on the release's build. `make model-test` and
+  `make ci` now read every OpenROAD and OpenSTA script of the project and fail on a call to
+  a command that neither tool nor a project script defines (`tests/test_tcl_commands.py`,
+  seen to fail on the release's `tb/power/window_power.tcl`).
 - Partial-load power meets its 40% with 0.23 mW to spare; the solver (4.69 mW), the map read
   path (2.17 mW) and the clock network (2.93 mW) are each over their share of the
   specification's 36% aim.
