@@ -81,8 +81,30 @@ $(CHIP_DIR)/finish.hash: $(CHIP_DIR)/eco_sized.odb FORCE
 $(CHIP_DIR)/final.odb: $(CHIP_DIR)/finish.hash
 	$(call logged,$(CHIP_DIR)/logs/finish.log,$(CHIP_ENV) openroad -no_init -exit flow/chip/finish.tcl)
 
+# The final layout's timing in each sign-off mode, read with the kit's Liberty and with
+# sign-off's (flow/chip/final_timing.tcl)
+# $(call final_timing_session,LIBERTY,MODE)
+define final_timing_session
+	$(call logged,$(CHIP_DIR)/logs/final_timing_$(1)_$(2).log,$(CHIP_ENV) FINAL_LIBERTY=$(1) \
+	  SIGNOFF_MODE=$(2) openroad -no_init -exit flow/chip/final_timing.tcl)
+endef
+
+$(CHIP_DIR)/final_timing.hash: $(CHIP_DIR)/final.odb FORCE
+	$(call input_hash,$< $(CHIP_DIR)/final.spef $(CHIP_STAGE_INPUTS) flow/chip/final_timing.tcl,final timing)
+
+$(CHIP_DIR)/reports/final_timing.rpt: $(CHIP_DIR)/final_timing.hash
+	$(call final_timing_session,kit,func)
+	$(call final_timing_session,kit,shift)
+	$(call final_timing_session,kit,bist)
+	$(call final_timing_session,platform,func)
+	$(call final_timing_session,platform,shift)
+	$(call final_timing_session,platform,bist)
+	$(call logged,$(CHIP_DIR)/logs/final_timing_table.log,$(CHIP_ENV) FINAL_TIMING_TABLE=1 \
+	  openroad -no_init -exit flow/chip/final_timing.tcl)
+	@cat $@
+
 chip-cts: $(CHIP_DIR)/cts.odb
 chip-route: $(CHIP_DIR)/routed.odb
 chip-eco: $(CHIP_DIR)/eco.odb
 chip-eco-sizing: $(CHIP_DIR)/eco_sized.odb
-chip-finish: $(CHIP_DIR)/final.odb
+chip-finish: $(CHIP_DIR)/final.odb $(CHIP_DIR)/reports/final_timing.rpt

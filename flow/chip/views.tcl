@@ -19,9 +19,19 @@ set corner_views {
   fast {fast_1p32V_m40C fast_1p32V_m55C fast_1p32V_3p6V_m40C}
 }
 
-proc corner_libs {corner} {
+# The standard cells' Liberty comes from the kit (revision 0.1.4), which the flow reads,
+# or from the flow platform (revision 0.1.3), which sign-off reads (flow/chip/final_timing.tcl)
+proc corner_libs {corner {cells_liberty kit}} {
   lassign [dict get $::corner_views $corner] cells srams pads
-  set libs [list $::kit_dir/sg13g2_stdcell/lib/sg13g2_stdcell_$cells.lib]
+  switch -- $cells_liberty {
+    kit {set cells_lib $::kit_dir/sg13g2_stdcell/lib/sg13g2_stdcell_$cells.lib}
+    platform {set cells_lib $::env(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_$cells.lib}
+    default {error "flow: no standard-cell Liberty '$cells_liberty'"}
+  }
+  if {![file exists $cells_lib]} {
+    error "flow: no standard-cell Liberty $cells_lib"
+  }
+  set libs [list $cells_lib]
   foreach macro $::sram_macros {
     lappend libs $::sram_dir/lib/${macro}_$srams.lib
   }
@@ -65,10 +75,10 @@ proc read_chip_lefs {} {
 }
 
 # Timing views by corner. The partition's Liberty comes from its own abstract.
-proc read_chip_libs {corners} {
+proc read_chip_libs {corners {cells_liberty kit}} {
   define_corners {*}$corners
   foreach corner $corners {
-    foreach lib [corner_libs $corner] {
+    foreach lib [corner_libs $corner $cells_liberty] {
       read_liberty -corner $corner $lib
     }
     set variable CORR_LIB_[string toupper $corner]
