@@ -250,3 +250,12 @@ use estimated wires and ideal clocks.
      - 0 (global route)
      - 0 (sign-off DRC with density)
      - 3.50 x 2.65 mm
+   * - release_1_2 (commit 2cae9bc; make signoff from an untouched clean checkout; --release on each level)
+     - both
+     - GDS; partition SIGNOFF PASS (also --release); chip SIGNOFF OPEN on top_layer alone; every project check passing; the layout and figures of release_1_1; the finish stage's final timing with sign-off's cell Liberty equal to sign-off's
+     - +1.238 partition, +0.317 chip (sign-off, slow)
+     - 0
+     - +0.075 partition, +0.071 chip (every mode, fast)
+     - 0 (global route)
+     - 0 (sign-off DRC with density)
+     - 3.50 x 2.65 mm

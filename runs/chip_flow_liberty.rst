@@ -113,3 +113,14 @@ Note on the two files
 The kit's revision 0.1.4 is the later and slower one. A layout closed on sign-off's
 file alone would not be timed against it; on the layout of ``7e144a4`` it read
 +0.0407 ns setup, met, but with 0.24 ns less margin.
+
+The finish stage's second reading
+---------------------------------
+
+From commit ``2cae9bc`` the finish stage also times the final layout in each sign-off mode
+with both files, on its own extraction at sign-off's scaling (``reports/final_timing.rpt``,
+written by ``flow/chip/final_timing.tcl``). On the layout of release 1.2 the column with
+sign-off's file equals sign-off's figures in every mode and corner within 0.1 ps, and the
+column with the kit's file reads 0.119 ns less setup and 0.011 to 0.014 ns less hold at the
+fast corner (run record "Release 1.2"). The repairs still read the kit's file.
+

@@ -11,55 +11,56 @@ northeast corner is kept free for a future RF front end.
 
 ![Routed chip](runs/chip_routed.png)
 
-The routed chip of release 1.1 (commit `0ec2eb2`, run `release_1_1`), drawn by
-`flow/corr/layout_picture.py` from its GDS without fill and seal ring: the partition is the
-block on the south edge of the L, the SRAMs are the striped blocks, and the north-east corner
-is kept empty.
+The routed chip of release 1.2 (commit `2cae9bc`, run `release_1_2`; the same picture as
+release 1.1's), drawn by `flow/corr/layout_picture.py` from its GDS without fill and seal
+ring: the partition is the block on the south edge of the L, the SRAMs are the striped
+blocks, and the north-east corner is kept empty.
 
 ## Targets
 
-Every figure below comes from release 1.1: `SIGNOFF_RECORD=1 make signoff` in a fresh clone,
-first of `ceb39dc`, whose ECO stopped, then continued in the same clone at commit `0ec2eb2`
-(make kept the partition and the chip through routing, whose inputs are unchanged), and
-`signoff run --release` on each level (`runs/release_1_1.rst`, figures in
-`runs/signoff.csv`), except where the Run column names another run. It is not a run from an
-untouched clean checkout of `0ec2eb2`.
+Every figure below comes from release 1.2: `SIGNOFF_RECORD=1 make signoff` on an untouched
+clean checkout of commit `2cae9bc` with an empty HOME, and `signoff run --release` on each
+level (`runs/release_1_2.rst`, figures in `runs/signoff.csv`), except where the Run column
+names another run.
 
 | Target | Requirement | Measured | Run | Commit |
 |---|---|---|---|---|
-| Cycles a pass (full burst) | at most 536 | 519 | sign-off bench, `+test=workload` | `0ec2eb2` |
-| Solve cycles a hypothesis | at most 1.05 | 1.022 (1,360 / 1,331) | sign-off bench, `+test=workload` | `0ec2eb2` |
+| Cycles a pass (full burst) | at most 536 | 519 | sign-off bench, `+test=workload` | `2cae9bc` |
+| Solve cycles a hypothesis | at most 1.05 | 1.022 (1,360 / 1,331) | sign-off bench, `+test=workload` | `2cae9bc` |
 | Full partial grid (10 sats, 8 bins, 960 phases) | 4,800 passes of at most 536 cycles (2.57 M) | 2,486,470 cycles (518 a pass) | `make full-grid` (`chip_signoff_antenna`) | `7e144a4` |
-| Cells, both levels | about 32,000 | 40,062 logic cells without buffers and ties (15,105 partition, 24,957 top) | `release_1_1` | `0ec2eb2` |
-| Setup at the slow corner, partition | met | +1.238 ns | `release_1_1` | `0ec2eb2` |
-| Setup at the slow corner, chip | met | +0.317 ns (every mode); flat through the partition +0.455 ns | `release_1_1`, `make flat-timing` | `0ec2eb2` |
-| Hold at the fast corner | met | partition +0.075 ns; chip +0.071 ns (func, shift and bist); flat +0.026 ns at nominal extraction | `release_1_1`, `make flat-timing` | `0ec2eb2` |
-| Clock insertion, flat from the clk pad | at most 3.5 ns | 3.047 ns latest | `make clock-report` | `0ec2eb2` |
-| Flops behind clock gates | at least 92% | 99.6% (7,890 of 7,923 flops, both levels) | `make clock-report` | `0ec2eb2` |
-| Global route overflow | none | 0 at both levels | `release_1_1` | `0ec2eb2` |
-| Mutants caught | 85% and 70% | chip 96.7% and 100% (one survivor, reason in `tb/README.rst`) | sign-off mutants | `0ec2eb2` |
-| Coverage, lines and branches | 90% | chip RTL 99.4% and 98.6%; partition 100% and 99.4% | sign-off coverage | `0ec2eb2` |
-| Full-load power | reported | chip 38.19 mW with the partition's 22.74 mW (sign-off, typical corner); standard cells 26.54 mW | `release_1_1`, `make power-windows` | `0ec2eb2` |
-| Idle power (capture only) | at most 15% of full load | 3.9% (1.04 of 26.54 mW) | `make power-windows` | `0ec2eb2` |
-| Partial-load power (solver only) | at most 40% of full load | **39.2%** (10.40 of 26.54 mW) | `make power-windows` | `0ec2eb2` |
-| Static IR drop | 0.5% partition, 1.1% top | partition 0.077%; top 0.553% (VSS), 0.500% (VDD) | `release_1_1` | `0ec2eb2` |
-| Static IR drop through both levels at 1.25 times full load | at most 2% | 0.826% (VSS), 0.752% (VDD); at full load 0.661% and 0.602% | `make power-report` | `0ec2eb2` |
-| Antenna, stricter deck (only a gate's own diode protects it) | ratio at most 200 | 0 markers | `make antenna-strict` | `0ec2eb2` |
-| Slew, capacitance and fanout limits | met | met, 28 of 28 items | `release_1_1` | `0ec2eb2` |
-| DRC and LVS | clean | partition clean; chip DRC clean (density on), LVS clean | `release_1_1` | `0ec2eb2` |
-| Scan shift on the final netlists | every chain | 8 chains shift correctly (spi_cs_n low and high), 7,923 of 7,923 flops on a chain | `make scan-shift-corr scan-shift-chip` | `0ec2eb2` |
-| Four-state reset | no control output unknown | every control output known | `make four-state` | `0ec2eb2` |
-| Memory BIST on the final netlist | passing | passes, with the bench's other runs | sign-off gatesim | `0ec2eb2` |
+| Cells, both levels | about 32,000 | 40,062 logic cells without buffers and ties (15,105 partition, 24,957 top) | `release_1_2` | `2cae9bc` |
+| Setup at the slow corner, partition | met | +1.238 ns | `release_1_2` | `2cae9bc` |
+| Setup at the slow corner, chip | met | +0.317 ns (every mode); flat through the partition +0.455 ns | `release_1_2`, `make flat-timing` | `2cae9bc` |
+| Hold at the fast corner | met | partition +0.075 ns; chip +0.071 ns (func, shift and bist); flat +0.026 ns at nominal extraction | `release_1_2`, `make flat-timing` | `2cae9bc` |
+| Flow's last slack against sign-off | within 25 ps | 0.0 ps in every mode and corner with sign-off's cell Liberty (setup +0.3167, hold +0.0707 ns); the repairs' Liberty reads 0.119 ns less setup | `make chip-finish` (`reports/final_timing.rpt`), `release_1_2` | `2cae9bc` |
+| Clock insertion, flat from the clk pad | at most 3.5 ns | 3.047 ns latest | `make clock-report` | `2cae9bc` |
+| Flops behind clock gates | at least 92% | 99.6% (7,890 of 7,923 flops, both levels) | `make clock-report` | `2cae9bc` |
+| Global route overflow | none | 0 at both levels | `release_1_2` | `2cae9bc` |
+| Mutants caught | 85% and 70% | chip 96.7% and 100% (one survivor, reason in `tb/README.rst`) | sign-off mutants | `2cae9bc` |
+| Coverage, lines and branches | 90% | chip RTL 99.4% and 98.6%; partition 100% and 99.4% | sign-off coverage | `2cae9bc` |
+| Full-load power | reported | chip 38.19 mW with the partition's 22.74 mW (sign-off, typical corner); standard cells 26.54 mW | `release_1_2`, `make power-windows` | `2cae9bc` |
+| Idle power (capture only) | at most 15% of full load | 3.9% (1.04 of 26.54 mW) | `make power-windows` | `2cae9bc` |
+| Partial-load power (solver only) | at most 40% of full load | **39.2%** (10.40 of 26.54 mW) | `make power-windows` | `2cae9bc` |
+| Static IR drop | 0.5% partition, 1.1% top | partition 0.077%; top 0.553% (VSS), 0.500% (VDD) | `release_1_2` | `2cae9bc` |
+| Static IR drop through both levels at 1.25 times full load | at most 2% | 0.826% (VSS), 0.752% (VDD); at full load 0.661% and 0.602% | `make power-report` | `2cae9bc` |
+| Antenna, stricter deck (only a gate's own diode protects it) | ratio at most 200 | 0 markers | `make antenna-strict` | `2cae9bc` |
+| Slew, capacitance and fanout limits | met | met, 28 of 28 items | `release_1_2` | `2cae9bc` |
+| DRC and LVS | clean | partition clean; chip DRC clean (density on), LVS clean | `release_1_2` | `2cae9bc` |
+| Scan shift on the final netlists | every chain | 8 chains shift correctly (spi_cs_n low and high), 7,923 of 7,923 flops on a chain | `make scan-shift-corr scan-shift-chip` | `2cae9bc` |
+| Four-state reset | no control output unknown | every control output known | `make four-state` | `2cae9bc` |
+| Memory BIST on the final netlist | passing | passes, with the bench's other runs | sign-off gatesim | `2cae9bc` |
 
-## Release 1.1
+## Release 1.2
 
-**The chip is not signed off.** Release 1.1 is commit `0ec2eb2`. The partition gives
-SIGNOFF PASS, with `--release` too. The chip gives SIGNOFF OPEN: every item passes but the
-top-layer item, a fault of the command that stays open in a 'tool:' row, and under
-`--release`, where nothing may be open, that item fails. Every project check passes,
-the stricter antenna deck among them. Against release 1.0 (`bd786a5`, `runs/release_1_0.rst`)
-the `test_mode` slew miss is gone, the antenna deck is clean, hold rose from +0.036 to
-+0.071 ns and setup from +0.253 to +0.317 ns. The record is `runs/release_1_1.rst`.
+**The chip is not signed off.** Release 1.2 is commit `2cae9bc`, built by `make signoff`
+from an untouched clean checkout in 3 hours 47 minutes. The partition gives SIGNOFF PASS,
+with `--release` too. The chip gives SIGNOFF OPEN: every item passes but the top-layer
+item, a fault of the command that stays open in a 'tool:' row, and under `--release`, where
+nothing may be open, that item fails. Every project check passes, the stricter antenna deck
+among them. The layout and every sign-off figure are release 1.1's (`0ec2eb2`,
+`runs/release_1_1.rst`); new is the finish stage's timing of the final layout in each
+sign-off mode, which with sign-off's cell Liberty gives sign-off's slack to 0.1 ps. The
+record is `runs/release_1_2.rst`.
 
 Closed by now: the partial-load power budget on the routed chip (the solver,
 map read path and clock network change, `runs/chip_power_rtl.rst`,
@@ -81,8 +82,10 @@ each, and then the netlist checks, the routing-layer check, the stricter antenna
 timing, the clock report, the power windows, the power report and the hand-off views. On a
 clean checkout of commit `bd786a5` (release 1.0) with an empty HOME and the default threads
 it ran in 3 hours 26 minutes, with the project checks also started by their make rules in
-the same clone while the chip's sign-off ran (`runs/release_1_0.rst`). For release 1.1 the
-chip from routing to GDS took 58 minutes and its sign-off 49 (`runs/release_1_1.rst`).
+the same clone while the chip's sign-off ran (`runs/release_1_0.rst`). For release 1.2,
+on a clean checkout of `2cae9bc`, it took 3 hours 47 minutes: the partition to GDS and
+views 19 minutes, the chip to GDS 119 minutes, the chip's sign-off 73 minutes with both
+`--release` runs beside it (`runs/release_1_2.rst`).
 
 | Command | What it does |
 |---|---|
@@ -139,16 +142,14 @@ Each failing sign-off item has its row in `signoff/pending`.
   finds every signal wire and via on Metal1 to Metal5, and each of the 30 port pins above
   Metal5 on a bond pad of its own net. Its tests in `tests/` show it failing on a wire and a
   via above the top layer, on a port away from its bond pad and on a via that it cannot read.
-- Release 1.1 comes from a `make signoff` continued in the clone of `ceb39dc` at `0ec2eb2`,
-  with the partition and the chip through routing kept by make; no run from an untouched
-  clean checkout of `0ec2eb2` has been made.
-- The flow's last setup figure is 0.126 ns below sign-off's (ECO +0.191 ns, finish
-  +0.108 ns, sign-off +0.317 ns), not within the 25 ps asked. The cause is the standard
-  cells' Liberty: the flow reads the kit's revision 0.1.4, sign-off the flow platform's
-  revision 0.1.3, with the same layout and extraction giving exactly sign-off's figures once
-  the flow's session reads sign-off's file. A trial layout with that file agreed with
-  sign-off to 1 ps but missed setup by 6 ps and hold in shift at the slow corner by 54 ps, so
-  the main line keeps the kit's file for now (`runs/chip_flow_liberty.rst`).
+- The flow's repairs read the kit's cell Liberty (revision 0.1.4), sign-off the flow
+  platform's (revision 0.1.3). The finish stage times the final layout with both
+  (`reports/final_timing.rpt`): with sign-off's file it gives sign-off's figures to 0.1 ps,
+  with the kit's it reads 0.119 ns less setup (+0.1975 against +0.3167 ns) and 0.011 to
+  0.014 ns less hold at the fast corner. The ECO therefore repairs with that pessimism, and
+  with setup margins of 0.1 and 0.2 ns on Steiner estimates. A trial layout with sign-off's
+  file in every stage missed setup by 6 ps and hold in shift at the slow corner by 54 ps, so
+  the repairs keep the kit's file for now (`runs/chip_flow_liberty.rst`).
 - The ECO's last session stops its setup repair on a net whose global route reaches only one
   of its two pins (RSZ-0074, `u_solver/_0622_`). The flow catches that error alone, goes on
   to hold repair and reports `setup_repair_stopped` in the ECO summary; the net's route is
@@ -172,5 +173,6 @@ Each failing sign-off item has its row in `signoff/pending`.
   sample and SPI clocks, budgets of the scan ports, board loads of the outputs other than
   `spi_miso`, shift-mode budgets of the front-end and SPI pins).
 - Copied code in the ECO scripts (SPEF scaling, lock and legalize, tree-rule removal in
-  `eco.tcl`, `eco_sizing.tcl` and `finish.tcl`) is not yet factored out.
+  `eco.tcl`, `eco_sizing.tcl` and `finish.tcl`; the SPEF scaling also in
+  `final_timing.tcl`) is not yet factored out.
 - Not run: ATPG and capture patterns for the scan chains.
