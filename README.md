@@ -123,7 +123,7 @@ is rebuilt from the committed files.
 | `rtl/` | SystemVerilog, one module per file; `mahlab_pkg.sv` holds LANES and the register map |
 | `tb/` | the self-checking chip testbench and its SRAM models |
 | `model/` | the bit-exact Python reference model |
-| `tests/` | model unit tests, the register map check's tests, generated vector cases, the full-grid driver |
+| `tests/` | model unit tests, tests of the register map check, the stricter antenna deck, the routing-layer check, the final timing table and the scripts' Tcl calls, generated vector cases, the full-grid driver |
 | `constraints/` | SDC of each level, switching on the sign-off mode |
 | `flow/` | Yosys and OpenROAD scripts, one per stage, and their make fragments |
 | `signoff/` | sign-off configurations and the locked limits |
