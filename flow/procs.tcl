@@ -1,0 +1,38 @@
+# Procedures shared by the layout stages of both levels
+
+# Corner parasitics
+# Sign-off reads the nominal extraction with the capacitance unit at 1.12 pF for the slow
+# corner and 0.88 pF for the fast one. Both copies are written beside the nominal file as
+# NAME_slow.spef and NAME_fast.spef, and their paths are returned as a corner list.
+set spef_corner_units {slow 1.12 fast 0.88}
+
+proc write_corner_spefs {spef_file} {
+  set channel [open $spef_file]
+  set text [read $channel]
+  close $channel
+  if {[regexp -all -line {^\*C_UNIT 1 PF$} $text] != 1} {
+    error "parasitics: no single '*C_UNIT 1 PF' line in $spef_file"
+  }
+  set files {}
+  foreach {corner unit} $::spef_corner_units {
+    regsub -line {^\*C_UNIT 1 PF$} $text "*C_UNIT $unit PF" scaled
+    set corner_file [file rootname $spef_file]_$corner.spef
+    set channel [open $corner_file.tmp w]
+    puts -nonewline $channel $scaled
+    close $channel
+    file rename -force $corner_file.tmp $corner_file
+    lappend files $corner $corner_file
+  }
+  return $files
+}
+
+# Reads the corner copies of spef_file, written by write_corner_spefs, one per corner
+proc read_corner_spefs {spef_file {options {}}} {
+  foreach {corner unit} $::spef_corner_units {
+    set corner_file [file rootname $spef_file]_$corner.spef
+    if {![file exists $corner_file]} {
+      error "parasitics: no $corner_file"
+    }
+    read_spef -corner $corner {*}$options $corner_file
+  }
+}
