@@ -856,6 +856,147 @@ the solver at the tree stage").
 
 If a point is missed, we look first at the root-level trees, the buffers
 below leaf gates, the select flags, hold delay cells and balance stages.
+Recovery to 36%
+~~~~~~~~~~~~~~~
+
+Release 1.2 spends 10.40 of 26.54 mW in the routed partial window, 39.2% of full load
+against the 40% limit. The solver takes 4.69 mW (budget 4.5), the clock network 2.94 mW
+(2.5), the map read path 2.17 mW (1.8) and the rest 0.59 mW. We split the same RTL at the
+tree stage by unit, register group, clock pin and clock cell with the workload's partial
+activity (``tb/power/unit_split.tcl`` and the clock cells by the root above them). There the
+window is 9.78 of 26.45 mW (37.0%): solver 4.53, clock network 2.81, map read path 1.87
+and the rest 0.57 mW. The split shows where the window goes beyond what the walk needs.
+
+.. list-table:: Sources of the overrun, tree stage of release 1.2's RTL, partial window
+   :header-rows: 1
+
+   * - Source
+     - What runs without work
+     - mW
+   * - Read data followers
+     - The map update's operand ``map_dout[merge_slot_q]`` and the host read-back
+       ``map_dout[map_host_slot]`` keep their last slot selected, so the map update's two
+       16-bit compares and the read-back mux follow one map's read register in every
+       walk cycle, and every read register's net runs to both (542 um on average against
+       435 um to the arm sums and the collar alone)
+     - 0.12 in ``u_map_update``, and part of the read registers' wires
+   * - Registers clocked without a change
+     - ``fresh_q`` (ten flops) is clocked in every walk cycle and never changes in the
+       workload, whose n steps exceed one sample. ``bist_fail`` (ten flops) is clocked in
+       every cycle that the map group runs. ``edge_q``, ``done_q`` and ``busy_q`` sit on
+       the solver's root without a gate
+     - 0.13
+   * - Half select bits
+     - ``half_1_q`` and ``half_2_q`` (twenty flops) are clocked in every walk cycle, and
+       their two leaf gates feed registers spread over every map's cluster
+     - 0.19 in flops, 0.06 in their leaf trees
+   * - Leaf gates that stay shut
+     - 97 gates stay shut on a running clock, among them four step gates of every track
+       (the three steps and their sign bits) and 24 gates of the solver's grid decision.
+       They cost their own clock pins and a third of the solver root's group buffers
+     - 0.17 in the gates, about 0.15 in the groups
+   * - SRAM input hold
+     - 634 ``sg13g2_buf_1`` on the maps' inputs, most of them on the address, which
+       toggles with every read. The macros' address hold time is 0.28 to 0.64 ns at the
+       fast corner
+     - 0.19
+   * - SRAM reads of a repeated word
+     - None in the workload. Every n step is 2.15 to 7.25 samples, so every hypothesis
+       reads another word, and a repeated sample is already skipped
+     - 0
+   * - Tree stages under idle units
+     - The trunk's east line runs to the closed east-arm roots. It also clocks the
+       capture domain's synchronizers, which must keep their clock, so it stays
+     - 0.15, kept
+
+Routing added 0.61 mW to the window between the tree stage and release 1.2 (10.40 against
+9.78 mW), mostly in wires and the ECO's buffers, and it scales with what is left.
+
+The changes hold every register that has no work still and take the shut gates off the
+running trees. None of them touches the tracks' adder loop, the map read path from the
+macro to its read register, or the seven-cycle latency.
+
+1. The map update's operand and the host read-back select no slot outside their own
+   accesses. The map update's select is its slot decoded with ``merge_valid_q``, and the
+   read-back's is the host slot decoded with the host read in flight, so both are zero
+   during a solve. The selects come from registers, so the compare path gains no gate.
+2. ``fresh_q`` loads only when its next value differs, on its own leaf gate. The enable
+   is the carry that the read skip already forms.
+3. The three step registers of a track load on one leaf gate whose enable is the track's
+   load or halving cycle. The halving of each axis becomes a select in the register's own
+   D mux, so a track has one step gate in place of four.
+4. The solver's grid decision (``result_*_q``, ``scale_*_q``, ``retries_q``,
+   ``accepted_q``, ``edge_q`` and ``busy_q``) loads on one leaf gate opened at the solve
+   start and in the decide cycle, with each register's own condition in its D mux.
+   ``done_q`` loads only while it or ``finish_grid`` is set.
+5. ``bist_fail`` loads only while its collar compares or while it is set, so that it
+   clears in the cycle after the compare.
+6. The half select moves into the wrappers. Each map wrapper keeps a flag of the half
+   whose read register loaded last (``half_q``, set by a load of the upper half alone and
+   cleared by a load of the lower half alone), and the arm sums take it in place of
+   ``half_2_q``. Only the solver reads a map during a solve, every grid's first hypothesis
+   reads, and a skipped read has the sample, and so the half, of the read before it, so
+   the flag equals ``half_2_q`` whenever the map's use bit is set. ``half_1_q`` and
+   ``half_2_q`` go, and ``use_1_q`` and ``use_2_q`` stay in the solver.
+7. The clock tree stage repairs hold at the SRAM inputs with the kit's delay cells
+   before any buffer: one delay cell beside each macro pin that misses hold by more than
+   a buffer's delay, sized to the miss, then the general repair. A delay cell gives the
+   same delay for far less switching energy than a chain of ``sg13g2_buf_1``. The
+   macros' setup on these pins has more than 3 ns to spare at the slow corner (Map read
+   timing).
+
+Every new or changed register is a scan flop behind a leaf gate whose test enable is on
+``scan_en``, and the new gates are leaf gates below the existing roots, so the insertion
+limit is not touched. The correlation path, the walk order, the re-centring and the
+interface are unchanged.
+
+.. list-table:: Budget of the routed windows at 36% of full load, in mW, with the tree
+   stage of release 1.2's RTL for comparison
+   :header-rows: 1
+
+   * - Part
+     - Partial, release 1.2 routed
+     - Partial, tree stage
+     - Partial budget (share of full)
+     - Full, tree stage
+     - Idle, tree stage
+   * - Solver registers and logic
+     - 4.69
+     - 4.53
+     - 4.40 (16.6%)
+     - 0.01
+     - 0.00
+   * - Map read path
+     - 2.17
+     - 1.87
+     - 1.95 (7.4%)
+     - 0.16
+     - 0.00
+   * - Clock network active in the window
+     - 2.94
+     - 2.81
+     - 2.70 (10.2%)
+     - 9.98
+     - 0.76
+   * - Sequencer, map update and the rest
+     - 0.59
+     - 0.57
+     - 0.50 (1.9%)
+     - 16.30 (partition 14.71)
+     - 0.25
+   * - Total
+     - 10.40 (39.2%)
+     - 9.78 (37.0%)
+     - 9.55 (36.0%)
+     - 26.45
+     - 1.01 (3.8%, limit 15%)
+
+The budget keeps the clock network above its earlier 2.5 mW share and takes the
+difference from the solver and the rest, since the changes take more out of those. The
+full window should not move by more than a few hundredths of a milliwatt, because every
+change holds logic that the correlation does not use. Each change is measured at
+synthesis, at the tree stage and routed, with the workload's own activity.
+
 Test
 ----
 
