@@ -334,3 +334,59 @@ through. The faults found:
      - low
      - Table brought to about 200 and 480.
      - Document only
+
+Review of the partial-load power recovery
+-----------------------------------------
+
+The change to 36% of full load (Recovery to 36%) was reviewed before the RTL changed, by a
+reader who had no part in it and got only the specification and the change. The cases
+worked were a hypothesis a cycle through a row change and a word change, re-centring and
+retries, the wrap at 16,368 samples, disabled satellites, a soft reset in mid-walk, BIST
+on every SRAM, scan shift through every changed gate and the 3.5 ns insertion. The
+change then reviewed had seven parts. Two were kept, the followers' selects and the
+collar gates. The rest were left out after the review or after a tree-stage measurement,
+as the specification records, and so was a placement change tried after the review.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 8 34 24
+
+   * - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - ``fresh_q`` on a gate enabled by the read skip's carry alone can only move one way:
+       with ``INC_N`` = -0x40 it stays 0 after the first skip, and the hypotheses at x =
+       256 and 255 add map value 257 instead of reading. The end-of-setup load is not in
+       the enable either, so a grid after a skipped last hypothesis does not read its first.
+     - high
+     - Change left out. ``fresh_q`` loads with ``cur_q`` as before. A correct enable
+       (``load_cur`` and the next value differing) saves about 3 uW a flop.
+     - ``solver_fine`` (steps of both signs below a sample), ``solver_quarter``,
+       ``solver_retry``
+   * - One gate for a track's steps (69 flops) and one for the grid decision (85 flops)
+       need a second buffer level below the gate, so the steps start the adder's path
+       about 0.3 ns later.
+     - medium
+     - Both merges left out. Synthesis also turns a hold in the D mux back into an enable
+       of its own, so the merged gates would need explicit gates.
+     - Tree-stage setup of the track registers
+   * - The listed sources add up to about 0.86 mW gross against the 0.80 mW that 36%
+       needs at the tree stage, and the changes add gates back, so 36% is out of reach
+       with them alone.
+     - medium
+     - The specification says so and expects about 37% routed. The routed chip decides,
+       and further attempts follow from its split.
+     - ``make power-windows`` on the routed chip
+   * - The Map reads section stated that the map update's and the read-back's selects
+       were zero outside their own accesses, while the split showed them following a read
+       register.
+     - low
+     - The RTL did not match the specification. Change 1 makes it match, with the cycles
+       in which each select is set stated.
+     - ``map_reread``, ``workload`` (map update), the bench's ``MAP_DATA`` reads
+   * - Budget shares taken against 26.45 mW, total against 26.54 mW; 10.40 - 9.78 given
+       as 0.61; old per-part guides left standing beside the new table.
+     - low
+     - Shares against 26.54 mW, 0.62 mW, and the new table stated to replace the guides.
+     - Document only

@@ -340,8 +340,8 @@ add zeros and stay still. An earlier form with one bit for each half flipped
 both bits on every change of half.
 
 The read registers' other readers are held still during a solve. The map
-update's slot select and the host read-back select are one-hot and zero unless
-their own access runs. The BIST collar ANDs the read register with
+update's slot select and the host read-back select are one-hot and zero outside
+their own cycles (Recovery to 36%). The BIST collar ANDs the read register with
 ``bist_compare`` before its comparator, so that its 32 XOR gates and their
 reduction stay still while the solver loads the register in every cycle. The
 saving is not assumed in the budget: it is taken from the per-unit report of
@@ -565,8 +565,8 @@ The two roots that are open during a solve are laid out as follows.
    * - ``u_cg_map_sram``
      - North arm (maps 0 to 5), corner (maps 6 to 9)
      - Groups of up to eight sinks, cut by location, over the wrappers'
-       ``u_cg_sram``, ``u_cg_read_lo``, ``u_cg_read_hi``, ``load_q`` and
-       ``bist_fail``
+       ``u_cg_sram``, ``u_cg_read_lo``, ``u_cg_read_hi``, ``u_cg_collar``
+       and ``load_q``
 
 In each wrapper ``u_cg_sram`` drives the macro's ``A_CLK`` and ``A_BIST_CLK``
 directly, and each read gate drives its 16 registers through two
@@ -860,12 +860,12 @@ Recovery to 36%
 ~~~~~~~~~~~~~~~
 
 Release 1.2 spends 10.40 of 26.54 mW in the routed partial window, 39.2% of full load
-against the 40% limit. The solver takes 4.69 mW (budget 4.5), the clock network 2.94 mW
-(2.5), the map read path 2.17 mW (1.8) and the rest 0.59 mW. We split the same RTL at the
-tree stage by unit, register group, clock pin and clock cell with the workload's partial
-activity (``tb/power/unit_split.tcl`` and the clock cells by the root above them). There the
+against the 40% limit. The solver takes 4.69 mW, the clock network 2.94 mW, the map read
+path 2.17 mW and the rest 0.59 mW. We split the same RTL at the tree stage by unit,
+register group, clock pin and clock cell with the workload's partial activity
+(``tb/power/unit_split.tcl``, and the clock cells by the root above them). There the
 window is 9.78 of 26.45 mW (37.0%): solver 4.53, clock network 2.81, map read path 1.87
-and the rest 0.57 mW. The split shows where the window goes beyond what the walk needs.
+and the rest 0.57 mW. Routing added 0.62 mW to it.
 
 .. list-table:: Sources of the overrun, tree stage of release 1.2's RTL, partial window
    :header-rows: 1
@@ -874,90 +874,107 @@ and the rest 0.57 mW. The split shows where the window goes beyond what the walk
      - What runs without work
      - mW
    * - Read data followers
-     - The map update's operand ``map_dout[merge_slot_q]`` and the host read-back
-       ``map_dout[map_host_slot]`` keep their last slot selected, so the map update's two
-       16-bit compares and the read-back mux follow one map's read register in every
-       walk cycle, and every read register's net runs to both (542 um on average against
-       435 um to the arm sums and the collar alone)
-     - 0.12 in ``u_map_update``, and part of the read registers' wires
+     - Map reads above states that the map update's and the host read-back's selects are
+       zero outside their own accesses. The RTL did not do that: the map update's
+       operand ``map_dout[merge_slot_q]`` and the read-back ``map_dout[map_host_slot]``
+       kept their last slot, so the map update's two 16-bit compares and the read-back
+       mux followed one map's read register in every walk cycle
+     - 0.12 in ``u_map_update``
    * - Registers clocked without a change
      - ``fresh_q`` (ten flops) is clocked in every walk cycle and never changes in the
        workload, whose n steps exceed one sample. ``bist_fail`` (ten flops) is clocked in
-       every cycle that the map group runs. ``edge_q``, ``done_q`` and ``busy_q`` sit on
-       the solver's root without a gate
-     - 0.13
+       every cycle that the map group runs
+     - 0.10
    * - Half select bits
      - ``half_1_q`` and ``half_2_q`` (twenty flops) are clocked in every walk cycle, and
        their two leaf gates feed registers spread over every map's cluster
      - 0.19 in flops, 0.06 in their leaf trees
    * - Leaf gates that stay shut
-     - 97 gates stay shut on a running clock, among them four step gates of every track
-       (the three steps and their sign bits) and 24 gates of the solver's grid decision.
-       They cost their own clock pins and a third of the solver root's group buffers
-     - 0.17 in the gates, about 0.15 in the groups
+     - 97 gates stay shut on a running clock, among them five gates of every track (the
+       three steps, their sign bits and the plane base) and 24 gates of the solver's grid
+       decision. They cost their own clock pins, and they take a third of the sinks of
+       the solver root's groups
+     - 0.17 in the gates
+   * - The north sum spread out
+     - The placer spread ``u_north_sum`` over 582 by 274 um toward the solver, so the
+       96 read data nets of the north arm leave the channel at full width. Its own nets
+       switch 0.26 mW
+     - part of 0.26 and of the read registers' 0.32
    * - SRAM input hold
-     - 634 ``sg13g2_buf_1`` on the maps' inputs, most of them on the address, which
-       toggles with every read. The macros' address hold time is 0.28 to 0.64 ns at the
-       fast corner
-     - 0.19
+     - 325 ``sg13g2_buf_1`` on the maps' address pins, which toggle with every read. The
+       macros' address hold time is 0.28 to 0.64 ns at the fast corner
+     - part of 0.19
    * - SRAM reads of a repeated word
      - None in the workload. Every n step is 2.15 to 7.25 samples, so every hypothesis
        reads another word, and a repeated sample is already skipped
      - 0
    * - Tree stages under idle units
      - The trunk's east line runs to the closed east-arm roots. It also clocks the
-       capture domain's synchronizers, which must keep their clock, so it stays
-     - 0.15, kept
+       capture domain's synchronizers, which must keep their clock
+     - 0.15
 
-Routing added 0.61 mW to the window between the tree stage and release 1.2 (10.40 against
-9.78 mW), mostly in wires and the ECO's buffers, and it scales with what is left.
+Two changes hold still what has no work, and neither touches the tracks' adder loop, the
+map read path from the macro to its read register, or the seven-cycle latency.
 
-The changes hold every register that has no work still and take the shut gates off the
-running trees. None of them touches the tracks' adder loop, the map read path from the
-macro to its read register, or the seven-cycle latency.
+1. The map update's operand and the host read-back select a slot only in their own
+   cycles. The map update's select is its merge slot decoded with ``merge_valid_q`` and
+   not ``merge_first_q``, which hold for the two cycles in which the read register has
+   the merged word. The read-back's is the host slot decoded with the register file's
+   capture cycle (``map_host_capture``, two cycles after ``map_host_men``), the cycle in
+   which the register file takes the word. Both selects are zero during a solve, and they
+   come from registers, so the compare path gains no gate.
+2. ``bist_fail`` of each single-port wrapper (the ten maps and the code store) is clocked
+   through a gate of its own (``u_cg_collar``) only while its collar compares or while it
+   is set, so that it clears in the cycle after the compare. The two capture wrappers
+   keep theirs, since their group's root is shut in the partial window.
 
-1. The map update's operand and the host read-back select no slot outside their own
-   accesses. The map update's select is its slot decoded with ``merge_valid_q``, and the
-   read-back's is the host slot decoded with the host read in flight, so both are zero
-   during a solve. The selects come from registers, so the compare path gains no gate.
-2. ``fresh_q`` loads only when its next value differs, on its own leaf gate. The enable
-   is the carry that the read skip already forms.
-3. The three step registers of a track load on one leaf gate whose enable is the track's
-   load or halving cycle. The halving of each axis becomes a select in the register's own
-   D mux, so a track has one step gate in place of four.
-4. The solver's grid decision (``result_*_q``, ``scale_*_q``, ``retries_q``,
-   ``accepted_q``, ``edge_q`` and ``busy_q``) loads on one leaf gate opened at the solve
-   start and in the decide cycle, with each register's own condition in its D mux.
-   ``done_q`` loads only while it or ``finish_grid`` is set.
-5. ``bist_fail`` loads only while its collar compares or while it is set, so that it
-   clears in the cycle after the compare.
-6. The half select moves into the wrappers. Each map wrapper keeps a flag of the half
-   whose read register loaded last (``half_q``, set by a load of the upper half alone and
-   cleared by a load of the lower half alone), and the arm sums take it in place of
-   ``half_2_q``. Only the solver reads a map during a solve, every grid's first hypothesis
-   reads, and a skipped read has the sample, and so the half, of the read before it, so
-   the flag equals ``half_2_q`` whenever the map's use bit is set. ``half_1_q`` and
-   ``half_2_q`` go, and ``use_1_q`` and ``use_2_q`` stay in the solver.
-7. The clock tree stage repairs hold at the SRAM inputs with the kit's delay cells
-   before any buffer: one delay cell beside each macro pin that misses hold by more than
-   a buffer's delay, sized to the miss, then the general repair. A delay cell gives the
-   same delay for far less switching energy than a chain of ``sg13g2_buf_1``. The
-   macros' setup on these pins has more than 3 ns to spare at the slow corner (Map read
-   timing).
+``u_cg_collar`` is a leaf gate with its test enable on ``scan_en``, it takes the place of
+the flag among the map root's sinks, and no clock level is added. The correlation path,
+the walk order, the re-centring and the interface are unchanged.
 
-Every new or changed register is a scan flop behind a leaf gate whose test enable is on
-``scan_en``, and the new gates are leaf gates below the existing roots, so the insertion
-limit is not touched. The correlation path, the walk order, the re-centring and the
-interface are unchanged.
+At the tree stage the two changes take the partial window from 9.78 to 9.45 mW and the
+full window from 26.45 to 26.41 mW, 35.8% against 37.0%. The map update falls from 0.12 to
+0.01 mW, the register file from 0.056 to 0.018 mW, and the map read path from 1.87 to
+1.74 mW, since the read registers no longer drive the followers' inputs and the flags
+stop. With the 0.62 mW that routing added before, the routed window would be near 10.1 mW,
+about 38%.
 
-.. list-table:: Budget of the routed windows at 36% of full load, in mW, with the tree
-   stage of release 1.2's RTL for comparison
+These were tried or judged and left out:
+
+* The half select in the wrappers. Each map wrapper kept a flag of the half that loaded
+  last, and the arm sums took it in place of ``half_2_q``, so ``half_1_q`` and
+  ``half_2_q`` went. At the tree stage the ten flags spent 0.121 mW driving the selects
+  across to the arm sums, against 0.186 mW for the twenty flops they replaced, and they
+  took the map root to 71 sinks, over the 64 of one level. The root then got a second
+  level, which added 0.07 mW to the partial window and 0.11 mW to the full one.
+* The north sum drawn into the channel under the middle north map, keeping the placer's
+  relative order of its cells (a placement region cannot hold it, since the global placer
+  counts the partition's area into every region and diverges, GPL-0304). At the tree stage
+  the window was 9.62 mW with it and 9.45 mW without, and setup +0.010 ns against
+  +0.135 ns, because the sum's path to the compare grew and the read registers' nets did
+  not shrink as expected.
+* ``fresh_q`` on a gate of its own. An enable formed from the read skip's carry alone
+  lets the flag move only one way and drops reads that the walk needs (review below).
+  A correct enable saves about 3 uW a flop against the gate's own clock pin, and it
+  needs the scan enable inside every track.
+* One gate for a track's steps and plane base, and one for the grid decision. Synthesis
+  turns a hold in a register's D mux back into an enable of its own, so the merged gates
+  would need explicit gates, and a gate over more than 64 flops adds a buffer level in
+  front of registers that start the adder's path.
+* Delay cells for the SRAM inputs' hold. The kit's Liberty at the typical corner gives
+  ``sg13g2_dlygate4sd3_1`` 0.42 ns for 0.021 pJ a transition and ``sg13g2_buf_1``
+  0.115 ns for 0.0061 pJ, the same energy for the same delay.
+* The corner sum drawn in east of the corner maps. It displaced phase tracks 8 and 9 by
+  up to 386 um, and their paths missed setup by 1.3 ns after placement.
+
+.. list-table:: Budget of the routed partial window at 36% of full load, in mW, with the
+   tree stage of release 1.2's RTL and its full and idle windows beside it
    :header-rows: 1
 
    * - Part
      - Partial, release 1.2 routed
      - Partial, tree stage
-     - Partial budget (share of full)
+     - Partial budget (share of 26.54 mW)
      - Full, tree stage
      - Idle, tree stage
    * - Solver registers and logic
@@ -969,7 +986,7 @@ interface are unchanged.
    * - Map read path
      - 2.17
      - 1.87
-     - 1.95 (7.4%)
+     - 1.95 (7.3%)
      - 0.16
      - 0.00
    * - Clock network active in the window
@@ -991,11 +1008,12 @@ interface are unchanged.
      - 26.45
      - 1.01 (3.8%, limit 15%)
 
-The budget keeps the clock network above its earlier 2.5 mW share and takes the
-difference from the solver and the rest, since the changes take more out of those. The
-full window should not move by more than a few hundredths of a milliwatt, because every
-change holds logic that the correlation does not use. Each change is measured at
-synthesis, at the tree stage and routed, with the workload's own activity.
+This table replaces the per-part guides of the tables above for the routed chip. It
+raises the clock network's share above the earlier 2.5 mW guide and takes the difference
+from the rest of the chip, which change 1 clears. The changes reach 0.34 mW at the tree
+stage, short of the 0.8 mW that 36% needs there, so 36% is not reached with them. What is
+left is spread over the tracks' own flops and logic, the read registers and the trees that
+clock them every cycle, and the 0.62 mW that routing adds.
 
 Test
 ----
