@@ -155,6 +155,7 @@ module mahlab_core
   logic [3:0]       map_host_slot;
   logic [8:0]       map_host_addr;
   logic [31:0]      map_host_wdata;
+  logic             map_host_capture;
   logic [31:0]      map_host_rdata;
   logic [9:0]       sol_men;
   logic [9:0][8:0]  sol_addr;
@@ -321,6 +322,7 @@ module mahlab_core
     .map_host_slot(map_host_slot),
     .map_host_addr(map_host_addr),
     .map_host_wdata(map_host_wdata),
+    .map_host_capture(map_host_capture),
     .map_host_rdata(map_host_rdata),
     .irq(irq)
   );
@@ -578,7 +580,17 @@ module mahlab_core
     .bist_fail(bist_fail[SRAMS-1:SRAM_MAP0])
   );
 
-  assign map_host_rdata = map_dout[map_host_slot];
+  // Host read-back
+  // The slot is selected only in the cycle that the register file takes the
+  // word, so the select holds still while the solver loads the read registers.
+  always_comb begin
+    map_host_rdata = '0;
+    for (int slot = 0; slot < SATS; slot++) begin
+      if (map_host_capture && map_host_slot == 4'(slot)) begin
+        map_host_rdata = map_host_rdata | map_dout[slot];
+      end
+    end
+  end
 
   mahlab_solver u_solver (
     .clk(gclk_solver),

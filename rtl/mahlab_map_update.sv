@@ -59,6 +59,7 @@ module mahlab_map_update
   logic        next_is_read;
   logic        next_is_write;
 
+  logic [9:0]  stored_select;
   logic [31:0] stored;
   logic [15:0] max_low;
   logic [15:0] max_high;
@@ -177,7 +178,16 @@ module mahlab_map_update
   end
 
   // Maximum per half
-  assign stored = map_dout[merge_slot_q];
+  // The stored word is selected only while a merge is in the stage, so the
+  // compares hold still while another operation loads the read registers.
+  always_comb begin
+    stored = '0;
+    for (int slot = 0; slot < SATS; slot++) begin
+      stored_select[slot] = merge_valid_q & ~merge_first_q & (merge_slot_q == 4'(slot));
+      stored = stored | ({32{stored_select[slot]}} & map_dout[slot]);
+    end
+  end
+
   assign max_low = (merge_data_q[15:0] > stored[15:0]) ? merge_data_q[15:0] : stored[15:0];
   assign max_high = (merge_data_q[31:16] > stored[31:16]) ? merge_data_q[31:16] : stored[31:16];
   assign merged = merge_first_q ? merge_data_q : {max_high, max_low};

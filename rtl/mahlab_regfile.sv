@@ -72,6 +72,7 @@ module mahlab_regfile
   output logic [3:0]        map_host_slot,
   output logic [8:0]        map_host_addr,
   output logic [31:0]       map_host_wdata,
+  output logic              map_host_capture,
   input  logic [31:0]       map_host_rdata,
   output logic              irq
 );
@@ -472,6 +473,8 @@ module mahlab_regfile
       map_read_wait <= {map_read_wait[1:0], map_read_start};
     end
   end
+
+  assign map_host_capture = map_read_wait[2];
 
   // Read data
   always_comb begin

@@ -41,6 +41,7 @@ module mahlab_sram_1p #(
   logic             rd_hi_clk;
   logic [HALF-1:0]  dout_lo_q;
   logic [HALF-1:0]  dout_hi_q;
+  logic             collar_clk;
 
   // Macro clock runs only in cycles with an access
   assign access = bist_en ? bist_men : men;
@@ -149,8 +150,17 @@ module mahlab_sram_1p #(
 
   // BIST collar: compare the read register with the solid expected pattern
   // The read register is masked before the comparator, so that the compare
-  // logic holds still while other readers load the register.
-  always_ff @(posedge clk or negedge rst_n) begin
+  // logic holds still while other readers load the register. The flag is
+  // clocked only while its collar compares or while it is set, so that it
+  // clears in the cycle after the compare.
+  mahlab_clock_gate u_cg_collar (
+    .clk(clk),
+    .enable(bist_compare | bist_fail),
+    .scan_en(scan_en),
+    .gclk(collar_clk)
+  );
+
+  always_ff @(posedge collar_clk or negedge rst_n) begin
     if (!rst_n) begin
       bist_fail <= 1'b0;
     end else begin
