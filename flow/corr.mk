@@ -80,7 +80,7 @@ $(CORR_DIR)/routed.odb: $(CORR_DIR)/route.hash
 	$(call logged,$(CORR_DIR)/logs/route.log,$(CORR_ENV) openroad -no_init -exit flow/corr/route.tcl)
 
 $(CORR_DIR)/finish.hash: $(CORR_DIR)/routed.odb FORCE
-	$(call input_hash,$< flow/common.tcl flow/corr/finish.tcl flow/corr/stream.py $(CORR_SDC),finish)
+	$(call input_hash,$< flow/common.tcl flow/procs.tcl flow/corr/finish.tcl flow/corr/stream.py $(CORR_SDC),finish)
 
 # The GDS is streamed from the DEF that the same session wrote beside the database
 $(CORR_DIR)/final.odb: $(CORR_DIR)/finish.hash
@@ -89,9 +89,13 @@ $(CORR_DIR)/final.odb: $(CORR_DIR)/finish.hash
 	$(call logged,$(CORR_DIR)/logs/routed_image.log,$(or $(PYTHON_EXE),python3) flow/corr/layout_picture.py \
 	  $(CORR_DIR)/final.gds $(CORR_DIR)/reports/routed.png)
 
+# The extraction and its copies at sign-off's slow and fast scaling come from the same session
+CORR_FINAL_SPEFS = $(addprefix $(CORR_DIR)/final,.spef _slow.spef _fast.spef)
+$(CORR_FINAL_SPEFS): $(CORR_DIR)/final.odb
+
 corr-cts: $(CORR_DIR)/cts.odb
 corr-route: $(CORR_DIR)/routed.odb
-corr-finish: $(CORR_DIR)/final.odb
+corr-finish: $(CORR_DIR)/final.odb $(CORR_FINAL_SPEFS)
 
 # Views for the top from the routed partition and its extracted wires, one corner a session
 $(CORR_DIR)/views.hash: $(CORR_DIR)/final.odb FORCE

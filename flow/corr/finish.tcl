@@ -2,6 +2,7 @@
 # timing on extracted parasitics
 
 source [file join [file dirname [info script]] .. common.tcl]
+source [file join [file dirname [info script]] .. procs.tcl]
 
 set build_dir $::env(CORR_BUILD)
 set report_dir $build_dir/reports
@@ -27,12 +28,14 @@ write_verilog -remove_cells {sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fi
 write_verilog -include_pwr_gnd -remove_cells {sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8} \
   $build_dir/final_pg.v
 
-# Extraction with the kit's OpenRCX rules at nominal, read at both corners
+# Extraction with the kit's OpenRCX rules at nominal. Sign-off reads it with the
+# capacitance unit at 1.12 pF for the slow corner and 0.88 pF for the fast one. Both
+# copies are kept for the views and the flat timing, and the reports here read them.
 define_process_corner -ext_model_index 0 nominal
 extract_parasitics -ext_model_file $kit_dir/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
 write_spef $build_dir/final.spef
-read_spef -corner slow $build_dir/final.spef
-read_spef -corner fast $build_dir/final.spef
+write_corner_spefs $build_dir/final.spef
+read_corner_spefs $build_dir/final.spef
 
 report_design_area
 report_tns
