@@ -97,9 +97,11 @@ corr-cts: $(CORR_DIR)/cts.odb
 corr-route: $(CORR_DIR)/routed.odb
 corr-finish: $(CORR_DIR)/final.odb $(CORR_FINAL_SPEFS)
 
-# Views for the top from the routed partition and its extracted wires, one corner a session
-$(CORR_DIR)/views.hash: $(CORR_DIR)/final.odb FORCE
-	$(call input_hash,$< $(CORR_DIR)/final.spef flow/common.tcl flow/corr/views.tcl $(CORR_SDC),views)
+# Views for the top from the routed partition and its extracted wires at sign-off's
+# scaling, one corner a session
+$(CORR_DIR)/views.hash: $(CORR_DIR)/final.odb $(CORR_FINAL_SPEFS) FORCE
+	$(call input_hash,$< $(CORR_FINAL_SPEFS) flow/common.tcl flow/procs.tcl flow/corr/views.tcl \
+	  scripts/check_views.py $(CORR_SDC),views)
 
 define corr_routed_views
 	$(foreach corner,$(CORR_VIEW_CORNERS),
@@ -107,8 +109,10 @@ define corr_routed_views
 	  VIEW_LEF=$(if $(filter slow,$(corner)),1,0) openroad -no_init -exit flow/corr/views.tcl))
 endef
 
+# Each view must hold its own corner's timing alone
 $(CORR_DIR)/views/routed.done: $(CORR_DIR)/views.hash
 	$(call corr_routed_views)
+	$(call logged,$(CORR_DIR)/logs/views_check.log,python3 scripts/check_views.py $(CORR_DIR)/views)
 	@touch $@
 
 corr-views: $(CORR_DIR)/views/routed.done
