@@ -10,6 +10,7 @@ ANALYSIS_CORR_NETLIST ?= $(CORR_DIR)/final.v
 ANALYSIS_CORR_SPEF ?= $(CORR_DIR)/final.spef
 ANALYSIS_CHIP_DB ?= $(CHIP_DIR)/final.odb
 ANALYSIS_CORR_DB ?= $(CORR_DIR)/final.odb
+ANALYSIS_CORR_VIEWS ?= $(CORR_DIR)/views
 ANALYSIS_THREADS ?= 4
 
 # ANALYSIS_DEV=1 runs on the placed chip, written out from its database, with no chip
@@ -72,13 +73,20 @@ ANALYSIS_ENV = env FLAT_CHIP_NETLIST=$(ANALYSIS_CHIP_NETLIST) FLAT_CHIP_SPEF=$(A
   FLAT_CHIP_SPEF_ESTIMATED=$(ANALYSIS_CHIP_SPEF_ESTIMATED) \
   FLAT_CORR_NETLIST=$(ANALYSIS_CORR_NETLIST) FLAT_CORR_SPEF=$(ANALYSIS_CORR_SPEF) FLAT_THREADS=$(ANALYSIS_THREADS)
 
-# Each report is kept whatever its verdict; the .done file marks a pass
+# Each report is kept whatever its verdict; the .done file marks a pass. Flat timing reads
+# each level's extraction at sign-off's scaling from the copies that the finish stages keep
+# beside it (NAME_slow.spef, NAME_fast.spef), and the partition's views for the comparison.
+FLAT_TIMING_INPUTS = $(ANALYSIS_INPUTS) flow/procs.tcl scripts/flat_timing.py \
+  $(foreach corner,slow fast,$(ANALYSIS_CORR_SPEF:.spef=_$(corner).spef) \
+    $(if $(ANALYSIS_DEV_STAGE)$(ANALYSIS_SYNTH),,$(ANALYSIS_CHIP_SPEF:.spef=_$(corner).spef)) \
+    $(ANALYSIS_CORR_VIEWS)/mahlab_corr_$(corner).lib)
+
 $(ANALYSIS_DIR)/flat_timing.hash: $(ANALYSIS_DEV_NETLIST) FORCE
-	$(call input_hash,$(ANALYSIS_INPUTS) scripts/flat_timing.py,$(ANALYSIS_ARGS))
+	$(call input_hash,$(FLAT_TIMING_INPUTS),$(ANALYSIS_ARGS) $(ANALYSIS_CORR_VIEWS))
 
 $(ANALYSIS_DIR)/flat_timing.done: $(ANALYSIS_DIR)/flat_timing.hash
 	$(call logged,$(ANALYSIS_DIR)/logs/flat_timing.log,python3 scripts/flat_timing.py $(ANALYSIS_ARGS) \
-	  --out-dir $(ANALYSIS_DIR)/flat_timing --report $(ANALYSIS_DIR)/flat_timing.rpt)
+	  --corr-views $(ANALYSIS_CORR_VIEWS) --out-dir $(ANALYSIS_DIR)/flat_timing --report $(ANALYSIS_DIR)/flat_timing.rpt)
 	@tail -1 $(ANALYSIS_DIR)/flat_timing.rpt
 	@touch $@
 
