@@ -30,12 +30,12 @@ CLASSES = ("into_partition", "out_of_partition", "inside_partition", "inside_top
 VIEW_HOLD_TOLERANCE = 0.005
 VIEW_HOLD_SHARE = 0.02
 
+# Boundary pins listed by direction in each mode at the fast corner
+LISTED_PINS = 8
+
 
 def view_allowance(flat_slack):
     return VIEW_HOLD_TOLERANCE + VIEW_HOLD_SHARE * max(flat_slack, 0.0)
-
-# Boundary pins listed by direction in each mode at the fast corner
-LISTED_PINS = 8
 
 
 def add_arguments(parser):
@@ -182,6 +182,13 @@ def main():
                 continue
             if view_summary["unclean_constraint_lines"] != "0":
                 problems.append(f"check_setup is not clean on the partition's view in {mode} {corner}")
+            # A hold path through a pin that the view does not time at all is a miss too
+            untimed = [pin for (pin, check), entry in boundary.items()
+                       if check == "hold" and not math.isnan(entry[1])
+                       and math.isnan(view_boundary.get((pin, check), (None, math.nan))[1])]
+            if untimed:
+                problems.append(f"{len(untimed)} boundary pins with a hold path have none on the partition's view"
+                                f" in {mode} {corner}, such as {untimed[0]}")
             kinder = sorted(entry for entry in boundary_gaps(boundary, view_boundary)
                             if entry[2] == "hold" and entry[0] > view_allowance(entry[3][1]))
             if kinder:
