@@ -515,10 +515,17 @@ netlist. A netlist whose flops are not stitched is refused.
 
 The timing models are written one corner a session, because with several
 corners loaded the fast model takes the slow corner's clock to output. They
-are read from the func constraints, which set no input driver, so an arc
-starts at the port, with propagated clocks and the level's parasitics of that
-corner. The partition's models are the ones the chip flow reads
-(``make corr-views``), made from its extraction at nominal at every corner.
+are read from constraints that set no input driver, so an arc starts at the
+port, with propagated clocks and the level's parasitics of that corner. The
+partition's models are the ones the chip flow and the chip's sign-off read
+(``make corr-views``). They are timed as sign-off times the partition: with the
+flow platform's cell Liberty and the extraction at sign-off's scaling of the
+corner (nominal at typical). ``write_timing_model`` sets the derates aside, so
+each input's setup and hold margin is timed again in the same session with the
+partition's 5% derates and written over the model's figure; at the fast corner
+that adds 42 to 61 ps of hold margin. A check then holds every clock-to-output
+table of the three models slower at slow than at typical, and at typical than
+at fast. The chip's own models are still written without the derates.
 
 The flow extracts at nominal. The SPEF copies carry the capacitance unit that
 sign-off applies at each corner: 1.12 pF at slow, 1 pF at typical and 0.88 pF

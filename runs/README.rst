@@ -259,3 +259,12 @@ use estimated wires and ideal clocks.
      - 0 (global route)
      - 0 (sign-off DRC with density)
      - 3.50 x 2.65 mm
+   * - flat_timing_signoff_extraction (release 1.2's layout; the partition's finish stage and views remade, flat timing at sign-off's Liberty and scaling)
+     - both
+     - flat timing PASS; chip sign-off timing groups only, on the new partition views (8 passed)
+     - +0.317 chip, flat and sign-off (slow)
+     - 0
+     - +0.060 flat, +0.054 chip sign-off on the new views (fast)
+     - not run
+     - not run
+     - 3.50 x 2.65 mm (release 1.2's)

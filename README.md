@@ -30,8 +30,8 @@ names another run.
 | Full partial grid (10 sats, 8 bins, 960 phases) | 4,800 passes of at most 536 cycles (2.57 M) | 2,486,470 cycles (518 a pass) | `make full-grid` (`chip_signoff_antenna`) | `7e144a4` |
 | Cells, both levels | about 32,000 | 40,062 logic cells without buffers and ties (15,105 partition, 24,957 top) | `release_1_2` | `2cae9bc` |
 | Setup at the slow corner, partition | met | +1.238 ns | `release_1_2` | `2cae9bc` |
-| Setup at the slow corner, chip | met | +0.317 ns (every mode); flat through the partition +0.455 ns | `release_1_2`, `make flat-timing` | `2cae9bc` |
-| Hold at the fast corner | met | partition +0.075 ns; chip +0.071 ns (func, shift and bist); flat +0.026 ns at nominal extraction | `release_1_2`, `make flat-timing` | `2cae9bc` |
+| Setup at the slow corner, chip | met | +0.317 ns (every mode); flat through the partition +0.317 ns at sign-off's Liberty and scaling | `release_1_2`, `make flat-timing` (`flat_timing_signoff_extraction`) | `2cae9bc`, flat `d464fca` |
+| Hold at the fast corner | met | partition +0.075 ns; chip +0.071 ns (func, shift and bist), +0.054 ns on the partition's new views; flat +0.060 ns at sign-off's Liberty and scaling | `release_1_2`, `signoff run --only timing` and `make flat-timing` (`flat_timing_signoff_extraction`) | `2cae9bc`, views `27c7bf6`, flat `d464fca` |
 | Flow's last slack against sign-off | within 25 ps | 0.0 ps in every mode and corner with sign-off's cell Liberty (setup +0.3167, hold +0.0707 ns); the repairs' Liberty reads 0.119 ns less setup | `make chip-finish` (`reports/final_timing.rpt`), `release_1_2` | `2cae9bc` |
 | Clock insertion, flat from the clk pad | at most 3.5 ns | 3.047 ns latest | `make clock-report` | `2cae9bc` |
 | Flops behind clock gates | at least 92% | 99.6% (7,890 of 7,923 flops, both levels) | `make clock-report` | `2cae9bc` |
@@ -94,7 +94,7 @@ views 19 minutes, the chip to GDS 119 minutes, the chip's sign-off 73 minutes wi
 | `make full-grid` | the full partial grid on the RTL in Verilator |
 | `make synth-corr`, `make synth-chip` | synthesis of each level |
 | `make corr-place` | partition floorplan, grid, placement with the scan chains stitched |
-| `make corr-finish`, `make corr-views` | partition clock tree, routing, fill and GDS, and its views for the top, one corner a session |
+| `make corr-finish`, `make corr-views` | partition clock tree, routing, fill and GDS, its extraction with copies at sign-off's scaling, and its views for the top, one corner a session, with sign-off's cell Liberty and the partition's derates in their input checks, checked corner against corner |
 | `make chip-place` | chip floorplan, pad ring, grid, placement with the top's scan chains, and a global route |
 | `make chip-check` | floorplan and scan-chain targets on the placed chip |
 | `make chip-cts`, `make chip-route` | chip clock tree, routing with repair at global route and antenna repair |
@@ -105,7 +105,7 @@ views 19 minutes, the chip to GDS 119 minutes, the chip's sign-off 73 minutes wi
 | `make scan-shift-corr`, `make scan-shift-chip`, `make four-state` | scan shift and four-state reset simulations of the final netlists |
 | `make route-layers` | signal wires, vias and port pins of both routed levels against the top routing layer |
 | `make antenna-strict` | the kit's antenna deck on the chip's GDS with only a gate's own diode as protection (about 35 minutes) |
-| `make flat-timing`, `make clock-report`, `make power-windows` | flat timing of both levels, clock insertion and gating, power of the workload's windows |
+| `make flat-timing`, `make clock-report`, `make power-windows` | flat timing of both levels in every mode at both corners with sign-off's cell Liberty and the finish stages' extraction copies at sign-off's scaling, compared pin by pin at the boundary with the chip on the partition's views; clock insertion and gating; power of the workload's windows |
 | `make power-report` | power of the workload's windows by unit, and static IR drop of both rails at both levels at full load and 1.25 times full load |
 | `make exception-table` | every timing exception of the chip's SDC in each mode with the endpoints that it covers |
 | `make handoff` | GDS, netlists, LEF, Liberty, SPEF and SDC of both levels from the final databases, in `build/handoff/` with a manifest |
@@ -155,8 +155,13 @@ Each failing sign-off item has its row in `signoff/pending`.
   to hold repair and reports `setup_repair_stopped` in the ECO summary; the net's route is
   not mended, and the session's 0.2 ns setup margin is not reached in the flow.
 - The ECO's hold margin is 0.06 ns, since at 0.03 ns release 1.0 kept +0.036 ns at
-  sign-off in shift. The project's flat timing, on the flow's extraction at nominal, reads
-  hold +0.026 ns.
+  sign-off in shift. Flat timing at sign-off's Liberty and scaling reads hold +0.060 ns,
+  on a path into the partition. Release 1.2's chip was repaired against partition views
+  that read 20 to 66 ps more hold slack at the partition's inputs; on the new views its
+  sign-off reads +0.054 ns. The chip's hold repair sees the new views only once the chip
+  is built again (`runs/flat_timing_signoff_extraction.rst`).
+- The chip's finish stage does not keep its extraction's corner copies yet; flat timing
+  needs `final_slow.spef` and `final_fast.spef` beside the chip's `final.spef`.
 - Partial-load power meets its 40% with 0.22 mW to spare (39.2%); the solver (4.69 mW), the
   map read path (2.17 mW) and the clock network (2.94 mW) are each over their share of the
   specification's 36% aim.
