@@ -40,7 +40,7 @@ ECO_SIZING_SETTINGS = $(ECO_FINAL_SETTINGS) ECO_SETUP_BUFFERING=0
 ECO_LAST_SETTINGS = ECO_SETUP_MARGIN=0.2 ECO_SETUP_BUFFERING=0
 
 $(CHIP_DIR)/eco.hash: $(CHIP_DIR)/routed.odb FORCE
-	$(call input_hash,$< $(CHIP_STAGE_INPUTS) flow/chip/eco.tcl flow/chip/sram_antennas.tcl,eco $(ECO_FINAL_SETTINGS) $(ECO_SIZING_SETTINGS) $(ECO_LAST_SETTINGS))
+	$(call input_hash,$< $(CHIP_STAGE_INPUTS) flow/chip/eco.tcl flow/chip/sram_antennas.tcl flow/procs.tcl,eco $(ECO_FINAL_SETTINGS) $(ECO_SIZING_SETTINGS) $(ECO_LAST_SETTINGS))
 
 $(CHIP_DIR)/eco.odb: $(CHIP_DIR)/eco.hash
 	@rm -f $(CHIP_DIR)/reports/eco*
@@ -66,7 +66,7 @@ $(CHIP_DIR)/eco.odb: $(CHIP_DIR)/eco.hash
 
 # Cells left over their capacitance limit on the extraction get a larger drive
 $(CHIP_DIR)/eco_sizing.hash: $(CHIP_DIR)/eco.odb FORCE
-	$(call input_hash,$< $(CHIP_STAGE_INPUTS) flow/chip/eco_sizing.tcl,eco sizing)
+	$(call input_hash,$< $(CHIP_STAGE_INPUTS) flow/chip/eco_sizing.tcl flow/procs.tcl,eco sizing)
 
 $(CHIP_DIR)/eco_sized.odb: $(CHIP_DIR)/eco_sizing.hash
 	$(call logged,$(CHIP_DIR)/logs/eco_sizing_find.log,$(CHIP_ENV) SIZING_STEP=find \
@@ -75,7 +75,7 @@ $(CHIP_DIR)/eco_sized.odb: $(CHIP_DIR)/eco_sizing.hash
 	  openroad -no_init -exit flow/chip/eco_sizing.tcl)
 
 $(CHIP_DIR)/finish.hash: $(CHIP_DIR)/eco_sized.odb FORCE
-	$(call input_hash,$< $(CHIP_STAGE_INPUTS) flow/chip/finish.tcl,finish)
+	$(call input_hash,$< $(CHIP_STAGE_INPUTS) flow/chip/finish.tcl flow/procs.tcl,finish)
 
 # DEF, netlists and SPEF come from the same session as the database
 $(CHIP_DIR)/final.odb: $(CHIP_DIR)/finish.hash
@@ -90,7 +90,7 @@ define final_timing_session
 endef
 
 $(CHIP_DIR)/final_timing.hash: $(CHIP_DIR)/final.odb FORCE
-	$(call input_hash,$< $(CHIP_DIR)/final.spef $(CHIP_STAGE_INPUTS) flow/chip/final_timing.tcl,final timing)
+	$(call input_hash,$< $(CHIP_DIR)/final.spef $(CHIP_STAGE_INPUTS) flow/chip/final_timing.tcl flow/procs.tcl,final timing)
 
 $(CHIP_DIR)/reports/final_timing.rpt: $(CHIP_DIR)/final_timing.hash
 	$(call final_timing_session,kit,func)

@@ -2,6 +2,7 @@
 # extracted parasitics, repaired, placed and routed incrementally
 
 source [file join [file dirname [info script]] views.tcl]
+source [file join [file dirname [info script]] .. procs.tcl]
 
 set out_dir $::env(CHIP_OUT)
 set report_dir $out_dir/reports
@@ -68,22 +69,9 @@ if {$extract} {
   define_process_corner -ext_model_index 0 nominal
   extract_parasitics -ext_model_file $rcx_rules
   write_spef $spef_file
-  set channel [open $spef_file]
-  set text [read $channel]
-  close $channel
-  foreach {corner unit} {slow 1.12 fast 0.88} {
-    if {![regsub {\*C_UNIT 1 PF} $text "*C_UNIT $unit PF" scaled]} {
-      error "eco: no capacitance unit in $spef_file"
-    }
-    set channel [open [file rootname $spef_file]_$corner.spef w]
-    puts -nonewline $channel $scaled
-    close $channel
-  }
-  unset text scaled
+  write_corner_spefs $spef_file
 }
-foreach corner {slow fast} {
-  read_spef -corner $corner [file rootname $spef_file]_$corner.spef
-}
+read_corner_spefs $spef_file
 
 # Figures of the mode at both corners, kept as "stage key value" lines
 proc record_figures {stage} {
@@ -611,33 +599,21 @@ proc place_sram_diodes {ratios} {
 place_sram_diodes $sram_before
 stage_log "antenna diodes: [dict size $sram_diodes] at SRAM inputs, $corr_diodes at partition inputs"
 
-# Placement. Cells that were there before with the same master are locked, so only new and
-# resized cells move.
-set locked {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[dict exists $masters_before $name] && [dict get $masters_before $name] eq [[$inst getMaster] getName]
-      && [$inst getPlacementStatus] eq "PLACED"} {
-    $inst setPlacementStatus LOCKED
-    lappend locked $inst
-  }
-}
-detailed_placement
-foreach inst $locked {
-  $inst setPlacementStatus PLACED
-}
-check_placement -verbose
-
+# Placement. Only new and resized cells move.
 set added 0
 set resized 0
+set changed {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
   if {![dict exists $masters_before $name]} {
     incr added
+    lappend changed $inst
   } elseif {[dict get $masters_before $name] ne [[$inst getMaster] getName]} {
     incr resized
+    lappend changed $inst
   }
 }
+legalize_cells $changed
 set removed [expr {[dict size $masters_before] - ([llength [$block getInsts]] - $added)}]
 
 # Wires of every net whose pins changed go, and the global router routes those nets again
@@ -655,19 +631,7 @@ foreach net [signal_nets] {
 global_route -end_incremental -congestion_report_file $report_dir/eco_${session}_congestion.rpt
 stage_log "$added cells added, $resized resized, $removed removed, $rerouted nets routed again"
 
-# Clock tree rules
-# Read back from the database, the tree's non-default rules make the detailed router count
-# their double spacing against the cells' own pins: the unchanged chip showed 4,422
-# violations (3,744 of them Metal1 spacing at clock buffers) and none without the rules.
-# They are taken off for the router, and the wires keep their width.
-set tree_rules {}
-foreach net [$block getNets] {
-  set rule [$net getNonDefaultRule]
-  if {$rule ne "NULL"} {
-    lappend tree_rules $net $rule
-    $net setNonDefaultRule NULL
-  }
-}
+set tree_rules [remove_tree_rules]
 
 # Detailed route, with antenna repair at most four times
 set route_start [clock seconds]
@@ -682,19 +646,7 @@ set late [dict filter [sram_antenna_ratios] script {pin ratio} {
 if {[dict size $late]} {
   global_route -start_incremental
   place_sram_diodes $late
-  set new_diodes [lmap pin [dict keys $late] {dict get $sram_diodes $pin}]
-  set locked {}
-  foreach inst [$block getInsts] {
-    if {[$inst getPlacementStatus] eq "PLACED" && [$inst getName] ni $new_diodes} {
-      $inst setPlacementStatus LOCKED
-      lappend locked $inst
-    }
-  }
-  detailed_placement
-  foreach inst $locked {
-    $inst setPlacementStatus PLACED
-  }
-  check_placement -verbose
+  legalize_cells [lmap pin [dict keys $late] {$block findInst [dict get $sram_diodes $pin]}]
   foreach pin [dict keys $late] {
     set wire [[[sram_iterm $pin] getNet] getWire]
     if {$wire ne "NULL"} {
@@ -710,9 +662,7 @@ set rounds [antenna_rounds $drc_file]
 set antennas [check_antennas -report_file $report_dir/eco_${session}_antennas.rpt]
 stage_log "detailed route [expr {[clock seconds] - $route_start}] s, antenna rounds $rounds"
 
-foreach {net rule} $tree_rules {
-  $net setNonDefaultRule $rule
-}
+restore_tree_rules $tree_rules
 
 # SRAM input ratios on the new wires
 set sram_after [sram_antenna_ratios]

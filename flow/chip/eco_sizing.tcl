@@ -5,6 +5,7 @@
 # since extraction rewrites the wires that the router would then stop on (DRT-1010).
 
 source [file join [file dirname [info script]] views.tcl]
+source [file join [file dirname [info script]] .. procs.tcl]
 
 set out_dir $::env(CHIP_OUT)
 set report_dir $out_dir/reports
@@ -37,19 +38,9 @@ if {$step eq "find"} {
   extract_parasitics -ext_model_file $rcx_rules
   set spef_file $out_dir/eco_sizing.spef
   write_spef $spef_file
-  set channel [open $spef_file]
-  set text [read $channel]
-  close $channel
-  file delete $spef_file
-  if {![regsub {\*C_UNIT 1 PF} $text "*C_UNIT 1.12 PF" scaled]} {
-    error "eco sizing: no capacitance unit in $spef_file"
-  }
-  set channel [open ${spef_file}_slow w]
-  puts -nonewline $channel $scaled
-  close $channel
-  unset text scaled
-  read_spef -corner slow ${spef_file}_slow
-  file delete ${spef_file}_slow
+  set corner_files [write_corner_spefs $spef_file]
+  read_spef -corner slow [dict get $corner_files slow]
+  file delete $spef_file {*}[dict values $corner_files]
 
   # Violators at the slow corner. Pads face the board and keep their own entries in the
   # sign-off configuration; every other line of the section must be a standard cell's pin.
@@ -129,18 +120,7 @@ foreach size $sizes {
   lappend resized $inst
 }
 
-set locked {}
-foreach inst [$block getInsts] {
-  if {$inst ni $resized && [$inst getPlacementStatus] eq "PLACED"} {
-    $inst setPlacementStatus LOCKED
-    lappend locked $inst
-  }
-}
-detailed_placement
-foreach inst $locked {
-  $inst setPlacementStatus PLACED
-}
-check_placement -verbose
+legalize_cells $resized
 
 set nets {}
 foreach inst $resized {
@@ -159,15 +139,7 @@ foreach net $nets {
 }
 global_route -end_incremental
 
-# The tree's non-default rules are taken off for the router, as in the ECO sessions
-set tree_rules {}
-foreach net [$block getNets] {
-  set rule [$net getNonDefaultRule]
-  if {$rule ne "NULL"} {
-    lappend tree_rules $net $rule
-    $net setNonDefaultRule NULL
-  }
-}
+set tree_rules [remove_tree_rules]
 set drc_file $report_dir/eco_sizing_drc.rpt
 detailed_route -output_drc $drc_file -droute_end_iter 64 -verbose 1
 # A rerouted net can break the antenna rule (the layout of aee5bee after sizing one
@@ -175,9 +147,7 @@ detailed_route -output_drc $drc_file -droute_end_iter 64 -verbose 1
 # of the limit, for the kit's stricter deck.
 set rounds [antenna_rounds $drc_file 5]
 stage_log "antenna rounds $rounds"
-foreach {net rule} $tree_rules {
-  $net setNonDefaultRule $rule
-}
+restore_tree_rules $tree_rules
 set antennas [check_antennas -report_file $report_dir/eco_sizing_antennas.rpt]
 
 set violations 0

@@ -8,6 +8,7 @@
 # writes the table of every mode and Liberty from the figure files of the other sessions.
 
 source [file join [file dirname [info script]] views.tcl]
+source [file join [file dirname [info script]] .. procs.tcl]
 
 set out_dir $::env(CHIP_OUT)
 set report_dir $out_dir/reports
@@ -89,22 +90,9 @@ read_sdc $sdc_file
 set_propagated_clock [all_clocks]
 
 # Corner copies of the nominal SPEF with sign-off's units, removed once read
-set spef_file $out_dir/final.spef
-set channel [open $spef_file]
-set text [read $channel]
-close $channel
-foreach {corner unit} {slow 1.12 fast 0.88} {
-  if {![regsub {\*C_UNIT 1 PF} $text "*C_UNIT $unit PF" scaled]} {
-    error "final timing: no capacitance unit in $spef_file"
-  }
-  set corner_spef $out_dir/final_timing_${liberty}_${mode}_$corner.spef
-  set channel [open $corner_spef w]
-  puts -nonewline $channel $scaled
-  close $channel
-  read_spef -corner $corner $corner_spef
-  file delete $corner_spef
-}
-unset text scaled
+set corner_files [write_corner_spefs $out_dir/final.spef]
+read_corner_spefs $out_dir/final.spef
+file delete {*}[dict values $corner_files]
 
 set prefix $report_dir/final_timing_${liberty}_$mode
 report_checks -path_delay max -scenes slow -group_path_count 3 -fields {slew cap fanout} \

@@ -2,6 +2,7 @@
 # extracted parasitics
 
 source [file join [file dirname [info script]] views.tcl]
+source [file join [file dirname [info script]] .. procs.tcl]
 
 set out_dir $::env(CHIP_OUT)
 set report_dir $out_dir/reports
@@ -44,21 +45,9 @@ set rcx_rules $::env(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_pa
 define_process_corner -ext_model_index 0 nominal
 extract_parasitics -ext_model_file $rcx_rules
 write_spef $out_dir/final.spef
-set channel [open $out_dir/final.spef]
-set text [read $channel]
-close $channel
-foreach {corner unit} {slow 1.12 fast 0.88} {
-  if {![regsub {\*C_UNIT 1 PF} $text "*C_UNIT $unit PF" scaled]} {
-    error "finish: no capacitance unit in $out_dir/final.spef"
-  }
-  set corner_spef $out_dir/final_$corner.spef
-  set channel [open $corner_spef w]
-  puts -nonewline $channel $scaled
-  close $channel
-  read_spef -corner $corner $corner_spef
-  file delete $corner_spef
-}
-unset text scaled
+set corner_files [write_corner_spefs $out_dir/final.spef]
+read_corner_spefs $out_dir/final.spef
+file delete {*}[dict values $corner_files]
 
 # Reports
 report_design_area

@@ -172,7 +172,4 @@ Each failing sign-off item has its row in `signoff/pending`.
 - The chip configuration adds timing entries that the locked limits lack (uncertainty of the
   sample and SPI clocks, budgets of the scan ports, board loads of the outputs other than
   `spi_miso`, shift-mode budgets of the front-end and SPI pins).
-- Copied code in the ECO scripts (SPEF scaling, lock and legalize, tree-rule removal in
-  `eco.tcl`, `eco_sizing.tcl` and `finish.tcl`; the SPEF scaling also in
-  `final_timing.tcl`) is not yet factored out.
 - Not run: ATPG and capture patterns for the scan chains.
