@@ -77,8 +77,11 @@ $(CHIP_DIR)/eco_sized.odb: $(CHIP_DIR)/eco_sizing.hash
 $(CHIP_DIR)/finish.hash: $(CHIP_DIR)/eco_sized.odb FORCE
 	$(call input_hash,$< $(CHIP_STAGE_INPUTS) flow/chip/finish.tcl flow/procs.tcl,finish)
 
-# DEF, netlists and SPEF come from the same session as the database
-$(CHIP_DIR)/final.odb: $(CHIP_DIR)/finish.hash
+# DEF, netlists and SPEF come from the same session as the database. The nominal SPEF's
+# corner copies at sign-off's scaling are kept for the steps that time the final layout.
+CHIP_CORNER_SPEFS = $(CHIP_DIR)/final_slow.spef $(CHIP_DIR)/final_fast.spef
+
+$(CHIP_DIR)/final.odb $(CHIP_DIR)/final.spef $(CHIP_CORNER_SPEFS) &: $(CHIP_DIR)/finish.hash
 	$(call logged,$(CHIP_DIR)/logs/finish.log,$(CHIP_ENV) openroad -no_init -exit flow/chip/finish.tcl)
 
 # The final layout's timing in each sign-off mode, read with the kit's Liberty and with
@@ -90,7 +93,7 @@ define final_timing_session
 endef
 
 $(CHIP_DIR)/final_timing.hash: $(CHIP_DIR)/final.odb FORCE
-	$(call input_hash,$< $(CHIP_DIR)/final.spef $(CHIP_STAGE_INPUTS) flow/chip/final_timing.tcl flow/procs.tcl,final timing)
+	$(call input_hash,$< $(CHIP_CORNER_SPEFS) $(CHIP_STAGE_INPUTS) flow/chip/final_timing.tcl flow/procs.tcl,final timing)
 
 $(CHIP_DIR)/reports/final_timing.rpt: $(CHIP_DIR)/final_timing.hash
 	$(call final_timing_session,kit,func)

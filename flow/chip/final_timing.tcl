@@ -89,10 +89,8 @@ set ::clock_tree_built 1
 read_sdc $sdc_file
 set_propagated_clock [all_clocks]
 
-# Corner copies of the nominal SPEF with sign-off's units, removed once read
-set corner_files [write_corner_spefs $out_dir/final.spef]
+# The corner copies of the nominal SPEF that the finish stage wrote
 read_corner_spefs $out_dir/final.spef
-file delete {*}[dict values $corner_files]
 
 set prefix $report_dir/final_timing_${liberty}_$mode
 report_checks -path_delay max -scenes slow -group_path_count 3 -fields {slew cap fanout} \

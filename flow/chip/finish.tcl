@@ -40,14 +40,14 @@ write_verilog -include_pwr_gnd -remove_cells $fill_cells $out_dir/final_pg.v
 
 # Extraction with the kit's OpenRCX rules at nominal. Sign-off reads it with the
 # capacitance unit at 1.12 pF for the slow corner and 0.88 pF for the fast one, and so do
-# the reports here, from copies that are removed once read. The hand-off SPEF stays nominal.
+# the reports here and the later timing steps, from the copies final_slow.spef and
+# final_fast.spef. The hand-off SPEF stays nominal.
 set rcx_rules $::env(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
 define_process_corner -ext_model_index 0 nominal
 extract_parasitics -ext_model_file $rcx_rules
 write_spef $out_dir/final.spef
-set corner_files [write_corner_spefs $out_dir/final.spef]
+write_corner_spefs $out_dir/final.spef
 read_corner_spefs $out_dir/final.spef
-file delete {*}[dict values $corner_files]
 
 # Reports
 report_design_area
