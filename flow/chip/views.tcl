@@ -128,7 +128,9 @@ proc antenna_diode_count {} {
 # -ratio_margin left those nets alone on the routed database, so the round lowers each
 # layer's cumulative area ratio in the database's rules for its own call and puts the
 # kit's values back after it. Then up to four rounds repair what the checker finds at the
-# kit's limits. Returns the number of rounds.
+# kit's limits. The margin round leaves the check to repair_antennas, which checks the
+# nets itself, and each later round checks once before its repair. A round routes again
+# only when its repair added a diode. Returns the number of rounds that routed.
 proc antenna_rounds {drc_file {margin 0}} {
   set rounds 0
   if {$margin > 0} {
@@ -147,19 +149,26 @@ proc antenna_rounds {drc_file {margin 0}} {
       error "antenna_rounds: no cumulative area ratio in the technology's rules"
     }
     set before [antenna_diode_count]
-    set nets [check_antennas]
     repair_antennas sg13g2_antennanp -iterations 1
     foreach {rule car} $rules {
       $rule setCAR $car
     }
     set added [expr {[antenna_diode_count] - $before}]
-    stage_log "antenna repair within $margin% of the limit: $nets nets, $added diodes"
-    detailed_route -output_drc $drc_file -droute_end_iter 64 -verbose 1
-    incr rounds
+    stage_log "antenna repair within $margin% of the limit: $added diodes"
+    if {$added > 0} {
+      detailed_route -output_drc $drc_file -droute_end_iter 64 -verbose 1
+      incr rounds
+    }
   }
   set repairs 0
-  while {[check_antennas] && $repairs < 4} {
+  while {$repairs < 4 && [check_antennas]} {
+    set before [antenna_diode_count]
     repair_antennas sg13g2_antennanp -iterations 1 -ratio_margin 20
+    set added [expr {[antenna_diode_count] - $before}]
+    stage_log "antenna repair: $added diodes"
+    if {$added == 0} {
+      break
+    }
     detailed_route -output_drc $drc_file -droute_end_iter 64 -verbose 1
     incr repairs
   }
