@@ -32,9 +32,10 @@ define eco_session
 	  openroad -no_init -exit flow/chip/eco.tcl)
 endef
 
-# Repair reads a touched net on its Steiner estimate, about 0.1 ns kinder than the routed
-# extraction, so the final sessions repair setup with that margin, and the last one, which
-# starts from the extraction of the one before, with twice that
+# Repair reads a touched net on an estimate (a Steiner tree in repair_design, its global
+# route in repair_timing), about 0.1 ns kinder than the routed extraction, so the final
+# sessions repair setup with that margin, and the last one, which starts from the
+# extraction of the one before, with twice that
 ECO_FINAL_SETTINGS = ECO_SETUP_MARGIN=0.1
 ECO_SIZING_SETTINGS = $(ECO_FINAL_SETTINGS) ECO_SETUP_BUFFERING=0
 ECO_LAST_SETTINGS = ECO_SETUP_MARGIN=0.2 ECO_SETUP_BUFFERING=0

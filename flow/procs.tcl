@@ -81,3 +81,21 @@ proc restore_tree_rules {rules} {
     $net setNonDefaultRule $rule
   }
 }
+
+# Access points of changed cells
+# A cell keeps its pin access points through swapMaster and through a move, and the
+# global router places the cell's pins by them. For a resized or moved cell they can lie in
+# another routing cell than the pins that the detailed router later reaches, and the next
+# session reads back routes that miss those pins (RSZ-0074 once repair builds a tree from
+# one). The points are cleared, so the global router takes the pins' shapes, and the
+# detailed router finds new points. Swapping a cell onto its own master marks its nets for
+# the incremental global route again, since a route made during repair from the old points
+# would otherwise stand.
+proc clear_access_points {cells} {
+  foreach inst $cells {
+    foreach iterm [$inst getITerms] {
+      $iterm clearPrefAccessPoints
+    }
+    $inst swapMaster [$inst getMaster]
+  }
+}

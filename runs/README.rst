@@ -259,3 +259,12 @@ use estimated wires and ideal clocks.
      - 0 (global route)
      - 0 (sign-off DRC with density)
      - 3.50 x 2.65 mm
+   * - chip_eco_global_routes (ECO sessions read their global routes back; make chip-eco and chip-finish on release 1.2's routed database)
+     - mahlab_chip
+     - final database and final timing; no ECO session stopped
+     - +0.198 chip (flow ECO, func, slow)
+     - 0
+     - +0.049 chip (func and shift, fast)
+     - 0 (global route)
+     - 0 router violations
+     - 3.50 x 2.65 mm

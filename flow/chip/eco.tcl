@@ -166,7 +166,7 @@ proc write_summary {repair_sessions} {
     puts $channel [format "%-24s %8s %8s" $key [dict get $before timing:$key] [dict get $after timing:$key]]
   }
   puts $channel ""
-  set keys {cells_added cells_resized cells_removed nets_rerouted hold_calls setup_repair_stopped electrical_sram_inputs
+  set keys {cells_added cells_resized cells_removed nets_rerouted hold_calls electrical_sram_inputs
     electrical_sram_outputs electrical_signal_nets electrical_clock_nets electrical_clock_buffers
     router_violations antenna_violations antenna_rounds sram_diodes corr_diodes sram_ratio_before
     sram_ratio_after seconds}
@@ -230,8 +230,10 @@ proc signal_nets {} {
 }
 
 set masters_before [dict create]
+set places_before [dict create]
 foreach inst [$block getInsts] {
   dict set masters_before [$inst getName] [[$inst getMaster] getName]
+  dict set places_before [$inst getName] [list [$inst getLocation] [$inst getOrient]]
 }
 set pins_before [dict create]
 foreach net [signal_nets] {
@@ -239,11 +241,17 @@ foreach net [signal_nets] {
 }
 
 # Repair
-# Nets that repair touches are estimated on Steiner trees, and the others keep their
-# extracted parasitics. The global routes read back from the database do not reach every
-# pin, so repair cannot buffer along them (RSZ-0074).
+# repair_design estimates the nets that it touches on Steiner trees, and repair_timing, on a
+# routed design, on their global routes, from which it also builds its buffer trees. The
+# other nets keep their extracted parasitics. The incremental start does not read the
+# saved global routes back, so they are read here. Without them repair_timing found an
+# empty route for every net that the session had not routed again, passed over most of
+# them and stopped where a load shared its driver's routing cell (RSZ-0074).
 set repair_start [clock seconds]
 global_route -start_incremental
+if {![grt::have_routes]} {
+  error "eco: no global routes saved in $input_db"
+}
 est::set_parasitics_src placement
 
 # Electrical repair
@@ -517,27 +525,16 @@ if {$electrical} {
 # same. Hold is repaired in every mode, with a margin of 0.06 ns: at 0.03 ns the layout of
 # bd786a5 kept +0.009 ns in the flow and +0.036 ns at sign-off in shift at the fast corner,
 # below the 0.05 ns that the chip is to keep.
-# A session after the electrical repair sizes cells only: the global routes of the nets
-# that the repair made do not reach every pin, and rebuffering stops on them (RSZ-0074).
+# A session after the electrical repair sizes cells only. Rebuffering there stopped on
+# RSZ-0074 when these sessions were set up (run chip_signoff_eco), before the sessions read
+# their global routes back, and it has not been tried since.
 set setup_options {}
 if {![chip_setting ECO_SETUP_BUFFERING 1]} {
   lappend setup_options -skip_buffering
 }
-# Even sizing alone can stop on such a net: the last session of the layout of 4c1120c
-# stopped at its first pass on u_solver/_0622_, whose global route reached 1 of its 2
-# pins. Setup repair then ends there, with what it has done kept, the session goes on to
-# hold repair, and its figures and the summary say that it stopped.
-set setup_stopped 0
 if {$mode ne "shift"} {
   repair_design -slew_margin 10 -cap_margin 10
-  if {[catch {repair_timing -setup -setup_margin [chip_setting ECO_SETUP_MARGIN 0.0] -max_passes 4 \
-        {*}$setup_options} message]} {
-    if {![string match *RSZ-0074* $message]} {
-      error $message
-    }
-    set setup_stopped 1
-    stage_log "setup repair stopped: $message"
-  }
+  repair_timing -setup -setup_margin [chip_setting ECO_SETUP_MARGIN 0.0] -max_passes 4 {*}$setup_options
 }
 
 # Hold repair may take the delay cells, which the other repairs leave alone. With buffers
@@ -599,21 +596,26 @@ proc place_sram_diodes {ratios} {
 place_sram_diodes $sram_before
 stage_log "antenna diodes: [dict size $sram_diodes] at SRAM inputs, $corr_diodes at partition inputs"
 
-# Placement. Only new and resized cells move.
-set added 0
-set resized 0
-set changed {}
+# Placement. Only new and resized cells move. Hold repair legalizes the whole block and
+# can move other cells too.
+set new_cells {}
+set resized_cells {}
+set moved_cells {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
   if {![dict exists $masters_before $name]} {
-    incr added
-    lappend changed $inst
+    lappend new_cells $inst
   } elseif {[dict get $masters_before $name] ne [[$inst getMaster] getName]} {
-    incr resized
-    lappend changed $inst
+    lappend resized_cells $inst
+  } elseif {[dict get $places_before $name] ne [list [$inst getLocation] [$inst getOrient]]} {
+    lappend moved_cells $inst
   }
 }
-legalize_cells $changed
+clear_access_points [concat $resized_cells $moved_cells]
+legalize_cells [concat $new_cells $resized_cells]
+stage_log "[llength $moved_cells] cells moved by repair"
+set added [llength $new_cells]
+set resized [llength $resized_cells]
 set removed [expr {[dict size $masters_before] - ([llength [$block getInsts]] - $added)}]
 
 # Wires of every net whose pins changed go, and the global router routes those nets again
@@ -704,7 +706,6 @@ puts $channel "eco router_violations $violations"
 puts $channel "eco antenna_violations $antennas"
 puts $channel "eco antenna_rounds $rounds"
 puts $channel "eco hold_calls $hold_calls"
-puts $channel "eco setup_repair_stopped $setup_stopped"
 puts $channel "eco sram_diodes [dict size $sram_diodes]"
 puts $channel "eco corr_diodes $corr_diodes"
 puts $channel "eco sram_ratio_before [format %.1f $worst_before]"

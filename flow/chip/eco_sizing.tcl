@@ -120,6 +120,7 @@ foreach size $sizes {
   lappend resized $inst
 }
 
+clear_access_points $resized
 legalize_cells $resized
 
 set nets {}

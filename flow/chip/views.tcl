@@ -93,9 +93,10 @@ proc read_chip_libs {corners {cells_liberty kit}} {
 # holds test_mode (and scan_en in func and bist): the test_mode pad then drove 86 pins
 # across the chip unbuffered, with a 4.3 ns edge against the pad's 1.2 ns limit. The
 # held ports are set free for the repair and held again at the same value after it.
-# Placement and the tree stage call this; the routed stages call repair_design itself,
-# since on routed nets the wider repair stopped the ECO's last session on a net that its
-# global routes did not reach (RSZ-0074, on the layout of 291680c).
+# Placement and the tree stage call this. The routed stages call repair_design itself, as
+# they have since the ECO's last session stopped on RSZ-0074 on the layout of 291680c. That
+# stop came from global routes that the session had not read back, not from the wider
+# repair.
 proc repair_design_all {args} {
   set held {}
   foreach port {test_mode scan_en} {

@@ -147,22 +147,21 @@ Each failing sign-off item has its row in `signoff/pending`.
   (`reports/final_timing.rpt`): with sign-off's file it gives sign-off's figures to 0.1 ps,
   with the kit's it reads 0.119 ns less setup (+0.1975 against +0.3167 ns) and 0.011 to
   0.014 ns less hold at the fast corner. The ECO therefore repairs with that pessimism, and
-  with setup margins of 0.1 and 0.2 ns on Steiner estimates. A trial layout with sign-off's
+  with setup margins of 0.1 and 0.2 ns on wire estimates. A trial layout with sign-off's
   file in every stage missed setup by 6 ps and hold in shift at the slow corner by 54 ps, so
   the repairs keep the kit's file for now (`runs/chip_flow_liberty.rst`).
-- The ECO's last session stops its setup repair on a net whose global route reaches only one
-  of its two pins (RSZ-0074, `u_solver/_0622_`). The flow catches that error alone, goes on
-  to hold repair and reports `setup_repair_stopped` in the ECO summary; the net's route is
-  not mended, and the session's 0.2 ns setup margin is not reached in the flow.
 - The ECO's hold margin is 0.06 ns, since at 0.03 ns release 1.0 kept +0.036 ns at
   sign-off in shift. The project's flat timing, on the flow's extraction at nominal, reads
-  hold +0.026 ns.
+  hold +0.026 ns. Since every ECO session reads its global routes back, which release 1.2
+  did not yet do, the ECO ends at +0.049 ns hold at the fast corner in func and shift
+  (+0.060 and +0.057 ns before) and +0.198 ns setup (+0.191 ns before), with no session
+  stopping (`runs/chip_eco_global_routes.rst`). Sign-off has not been run on that layout.
 - Partial-load power meets its 40% with 0.22 mW to spare (39.2%); the solver (4.69 mW), the
   map read path (2.17 mW) and the clock network (2.94 mW) are each over their share of the
   specification's 36% aim.
-- The ECO's repair reads the nets that it touches on Steiner estimates, which were about
-  0.1 ns kinder than the extraction that follows, so its last two sessions repair with margins
-  of 0.1 and 0.2 ns.
+- The ECO's repair reads the nets that it touches on estimates (Steiner trees in
+  `repair_design`, global routes in `repair_timing`), which were about 0.1 ns kinder than the
+  extraction that follows, so its last two sessions repair with margins of 0.1 and 0.2 ns.
 - The output pads face the board's 10 pF, above their own Liberty limits (0.66 pF at 4 mA,
   2.1 pF at 16 mA). `scan_out` and `spi_miso` use 16 mA pads (edges of about 3.7 ns at the
   slow corner); `fe_en` and `irq` keep 4 mA pads (14 ns edges, 9 ns delay, bounded at 20 ns).
