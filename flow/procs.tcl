@@ -72,3 +72,66 @@ proc spef_capacitance_unit {spef_file} {
   }
   return $unit
 }
+
+# Legalization of a few cells
+# Every other placed cell is locked, so detailed_placement moves only the given cells, and
+# is placed again after it
+proc legalize_cells {cells} {
+  set movable [dict create]
+  foreach inst $cells {
+    dict set movable $inst 1
+  }
+  set locked {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED" && ![dict exists $movable $inst]} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  check_placement -verbose
+}
+
+# Clock tree rules
+# Read back from a database, the tree's non-default rules make the detailed router count
+# their double spacing against the cells' own pins: the unchanged chip showed 4,422
+# violations (3,744 of them Metal1 spacing at clock buffers) and none without the rules.
+# They are taken off for the router and put back after it, and the wires keep their width.
+proc remove_tree_rules {} {
+  set rules {}
+  foreach net [[ord::get_db_block] getNets] {
+    set rule [$net getNonDefaultRule]
+    if {$rule ne "NULL"} {
+      lappend rules $net $rule
+      $net setNonDefaultRule NULL
+    }
+  }
+  return $rules
+}
+
+proc restore_tree_rules {rules} {
+  foreach {net rule} $rules {
+    $net setNonDefaultRule $rule
+  }
+}
+
+# Access points of changed cells
+# A cell keeps its pin access points through swapMaster and through a move, and the
+# global router places the cell's pins by them. For a resized or moved cell they can lie in
+# another routing cell than the pins that the detailed router later reaches, and the next
+# session reads back routes that miss those pins (RSZ-0074 once repair builds a tree from
+# one). The points are cleared, so the global router takes the pins' shapes, and the
+# detailed router finds new points. Swapping a cell onto its own master marks its nets for
+# the incremental global route again, since a route made during repair from the old points
+# would otherwise stand.
+proc clear_access_points {cells} {
+  foreach inst $cells {
+    foreach iterm [$inst getITerms] {
+      $iterm clearPrefAccessPoints
+    }
+    $inst swapMaster [$inst getMaster]
+  }
+}
