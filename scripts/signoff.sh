@@ -32,6 +32,7 @@ step "clock tree report" make --no-print-directory clock-report
 step "power windows" make --no-print-directory power-windows
 step "power report" make --no-print-directory power-report
 step "hand-off views" make --no-print-directory handoff
+step "worst paths of both sign-offs" bash -c "python3 scripts/worst_paths.py build/signoff/mahlab_corr build/signoff/mahlab_chip > build/signoff/worst_paths.tsv"
 
 list_failures
 echo "${#failures[@]} steps failed"

@@ -109,7 +109,7 @@ views 19 minutes, the chip to GDS 119 minutes, the chip's sign-off 73 minutes wi
 | `make power-report` | power of the workload's windows by unit, and static IR drop of both rails at both levels at full load and 1.25 times full load |
 | `make exception-table` | every timing exception of the chip's SDC in each mode with the endpoints that it covers |
 | `make handoff` | GDS, netlists, LEF, Liberty, SPEF and SDC of both levels from the final databases, in `build/handoff/` with a manifest |
-| `make signoff` | all of the above and both sign-off runs (`SIGNOFF_RECORD=1` records their figures in `runs/signoff.csv`) |
+| `make signoff` | all of the above and both sign-off runs (`SIGNOFF_RECORD=1` records their figures in `runs/signoff.csv`), with the worst setup path at the slow corner and hold path at the fast corner of each level and mode from sign-off's own reports (`scripts/worst_paths.py`, in `build/signoff/worst_paths.tsv`) |
 
 Tools: the machine's `signoff` command (the project's sign-off; only SIGNOFF PASS is signed
 off), Yosys with `read_slang`, OpenROAD, OpenSTA, Verilator, Icarus Verilog, KLayout, Python 3
@@ -123,7 +123,7 @@ is rebuilt from the committed files.
 | `rtl/` | SystemVerilog, one module per file; `mahlab_pkg.sv` holds LANES and the register map |
 | `tb/` | the self-checking chip testbench and its SRAM models |
 | `model/` | the bit-exact Python reference model |
-| `tests/` | model unit tests, tests of the register map check, the stricter antenna deck, the routing-layer check, the final timing table and the scripts' Tcl calls, generated vector cases, the full-grid driver |
+| `tests/` | model unit tests, tests of the register map check, the stricter antenna deck, the routing-layer check, the final timing table, the partition views' corner check, the worst-path table of the sign-off reports and the scripts' Tcl calls, generated vector cases, the full-grid driver |
 | `constraints/` | SDC of each level, switching on the sign-off mode |
 | `flow/` | Yosys and OpenROAD scripts, one per stage, and their make fragments |
 | `signoff/` | sign-off configurations and the locked limits |
