@@ -932,10 +932,10 @@ map read path from the macro to its read register, or the seven-cycle latency.
 the flag among the map root's sinks, and no clock level is added. The correlation path,
 the walk order, the re-centring and the interface are unchanged.
 
-At the tree stage the two changes take the partial window from 9.78 to 9.45 mW and the
-full window from 26.45 to 26.41 mW, 35.8% against 37.0%. The map update falls from 0.12 to
-0.01 mW, the register file from 0.056 to 0.018 mW, and the map read path from 1.87 to
-1.74 mW, since the read registers no longer drive the followers' inputs and the flags
+At the tree stage, against a build of release 1.2's RTL on the same partition views, the
+two changes take the partial window from 9.81 to 9.45 mW and the full window from 26.46 to
+26.41 mW, 35.8% against 37.1%. The map update falls from 0.12 to 0.01 mW, the register
+file from 0.057 to 0.018 mW, and the map read path from 1.91 to 1.74 mW, since the read registers no longer drive the followers' inputs and the flags
 stop. With the 0.62 mW that routing added before, the routed window would be near 10.1 mW,
 about 38%.
 
@@ -1010,7 +1010,7 @@ These were tried or judged and left out:
 
 This table replaces the per-part guides of the tables above for the routed chip. It
 raises the clock network's share above the earlier 2.5 mW guide and takes the difference
-from the rest of the chip, which change 1 clears. The changes reach 0.34 mW at the tree
+from the rest of the chip, which change 1 clears. The changes reach 0.37 mW at the tree
 stage, short of the 0.8 mW that 36% needs there, so 36% is not reached with them. What is
 left is spread over the tracks' own flops and logic, the read registers and the trees that
 clock them every cycle, and the 0.62 mW that routing adds.

@@ -277,3 +277,12 @@ use estimated wires and ideal clocks.
      - 0 (global route)
      - 0 router violations
      - 3.50 x 2.65 mm
+   * - chip_power_recovery (partial-load power, first attempt, commit 10bf02a)
+     - mahlab_chip
+     - clock tree, placement estimates, power windows 35.8% partial / full (37.1% for release 1.2's RTL on the same views)
+     - +0.135
+     - 0
+     - +0.023
+     - not run
+     - not run
+     - 3.50 x 2.65 mm

@@ -162,9 +162,13 @@ Each failing sign-off item has its row in `signoff/pending`.
   (+0.191 ns before), with no session stopping (`runs/chip_eco_global_routes.rst`). Its
   final timing with sign-off's Liberty reads setup +0.3254 and hold +0.0707 ns. Sign-off
   has not been run on that layout.
-- Partial-load power meets its 40% with 0.22 mW to spare (39.2%); the solver (4.69 mW), the
-  map read path (2.17 mW) and the clock network (2.94 mW) are each over their share of the
-  specification's 36% aim.
+- Partial-load power meets its 40% with 0.22 mW to spare (39.2%) on release 1.2, against the
+  specification's 36% aim. A first recovery (the read followers held still and the collar
+  gates, `10bf02a`) takes the tree stage from 37.1% to 35.8% of full load, about 0.37 mW,
+  short of the 0.8 mW that 36% needs; the routed chip of that RTL has not been measured in
+  a release yet (`runs/chip_power_recovery.rst`). The half select in the wrappers and the
+  north sum drawn into its channel were measured and left out, and the next attempts start
+  from the hold buffers at the SRAM inputs that routing adds.
 - The ECO's repair reads the nets that it touches on estimates (Steiner trees in
   `repair_design`, global routes in `repair_timing`), which were about 0.1 ns kinder than the
   extraction that follows, so its last two sessions repair with margins of 0.1 and 0.2 ns.
