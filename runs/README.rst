@@ -286,3 +286,12 @@ use estimated wires and ideal clocks.
      - not run
      - not run
      - 3.50 x 2.65 mm
+   * - chip_power_recovery (kept RTL routed with release 1.2's flow and views, commit 10bf02a)
+     - mahlab_chip
+     - final database, power windows 37.5% partial / full (39.2% release 1.2); sign-off timing groups only (8 passed)
+     - +0.259 (sign-off, slow)
+     - 0
+     - +0.068 (sign-off, fast)
+     - 0 (global route)
+     - not run
+     - 3.50 x 2.65 mm

@@ -165,10 +165,61 @@ Checks
   two-port collar gates were then left out, since their root is shut in the partial
   window.
 
-Not run: the routed chip of the kept RTL, its sign-off and the gate-level bench on its
-netlist. Since the changes reach 0.37 mW at the tree stage against the 0.8 mW that 36%
-needs there, the routed window is expected near 38%. The next attempts start from the
-routed split above: the hold buffers on the SRAM inputs and the ECO's buffers beside the
+Routed
+------
+
+The kept RTL went on through routing, the ECO and the finish stage with release 1.2's flow
+and the partition's release 1.2 views (``make chip-finish power-windows``, 8 threads, on
+the tree stage above), before the ECO and view changes of this session were merged::
+
+    power windows: PASS, idle/full 3.9% (limit 15%), partial/full 37.5% (limit 40%), full 26.54 mW
+
+.. list-table:: Routed partial window by part, mW
+   :header-rows: 1
+
+   * - Part
+     - Release 1.2
+     - Kept RTL, routed
+     - Budget at 36%
+   * - Solver registers and logic
+     - 4.689
+     - 4.588
+     - 4.40
+   * - Map read path
+     - 2.173
+     - 1.939
+     - 1.95
+   * - Clock network
+     - 2.943
+     - 2.980
+     - 2.70
+   * - Sequencer, map update and the rest
+     - 0.590
+     - 0.440
+     - 0.50
+   * - Partial window
+     - 10.395 (39.2%)
+     - 9.947 (37.5%)
+     - 9.55 (36.0%)
+   * - Full window
+     - 26.544
+     - 26.543
+     -
+
+Routing added 0.50 mW this time against 0.62 mW before. The map read path and the rest
+are inside their budgets, the solver is 0.19 mW over and the clock network 0.28 mW.
+``signoff run --only timing`` on this layout passes, with setup +0.2594 ns at the slow
+corner on the sequencer's pass counter (``u_pass/slot[0]`` to ``u_pass/step[31]``, the path
+that was worst in most tree trials of the run record "Chip: clock tree from a plan") and hold +0.0680 ns at the
+fast corner on the code store's ``load_q[1]`` to ``dout_lo_q[31]``, in func and bist. Release
+1.2 had +0.3167 and +0.0707 ns. Neither path passes through the changed logic, and this
+layout is a development build, not the release.
+
+Not run: sign-off other than timing on this layout, the gate-level bench on its netlist,
+and the layout with this session's ECO and partition-view changes. Since the changes
+reach 0.37 mW at the tree stage against the 0.8 mW that 36% needs there, 36% is not
+reached by this attempt. The next attempts start from the
+routed splits above: the hold buffers on the SRAM inputs and the ECO's buffers beside the
 macros (0.21 mW added by routing), where a map macro clocked a stage earlier would meet
 its address hold with fewer buffers, and the tracks' flops and trees, which run in every
 walk cycle.

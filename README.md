@@ -165,8 +165,9 @@ Each failing sign-off item has its row in `signoff/pending`.
 - Partial-load power meets its 40% with 0.22 mW to spare (39.2%) on release 1.2, against the
   specification's 36% aim. A first recovery (the read followers held still and the collar
   gates, `10bf02a`) takes the tree stage from 37.1% to 35.8% of full load, about 0.37 mW,
-  short of the 0.8 mW that 36% needs; the routed chip of that RTL has not been measured in
-  a release yet (`runs/chip_power_recovery.rst`). The half select in the wrappers and the
+  short of the 0.8 mW that 36% needs. Routed with release 1.2's flow it gives 37.5% (9.95 of
+  26.54 mW), with sign-off timing at setup +0.259 and hold +0.068 ns on paths outside the
+  change; it is not in a release yet (`runs/chip_power_recovery.rst`). The half select in the wrappers and the
   north sum drawn into its channel were measured and left out, and the next attempts start
   from the hold buffers at the SRAM inputs that routing adds.
 - The ECO's repair reads the nets that it touches on estimates (Steiner trees in
