@@ -6,6 +6,8 @@ import pathlib
 import subprocess
 import sys
 
+import pytest
+
 REPO = pathlib.Path(__file__).resolve().parents[1]
 SCRIPT = REPO / "scripts/worst_paths.py"
 
@@ -63,19 +65,19 @@ def test_no_timing_folder_fails(tmp_path):
     assert "no timing reports" in result.stderr
 
 
-def test_unread_path_fails(tmp_path):
-    write_level(tmp_path / "level")
-    report = tmp_path / "level/timing/func/slow_1p08V_125C/setup.rpt"
-    report.write_text(report.read_text() + "Startpoint: x\nEndpoint: y\nno slack line\n")
-    result = run(tmp_path / "level")
-    assert result.returncode == 1
-    assert "unread path" in result.stderr
+# A report spoiled in two ways: a path without its slack line, and a slack whose verdict
+# disagrees with its sign
+SPOILED = (
+    (lambda text: text + "Startpoint: x\nEndpoint: y\nno slack line\n", "unread path"),
+    (lambda text: text.replace("0.1000   slack (MET)", "0.1000   slack (VIOLATED)"), "read as VIOLATED"),
+)
 
 
-def test_verdict_against_sign_fails(tmp_path):
+@pytest.mark.parametrize("spoil, message", SPOILED, ids=("unread_path", "verdict_against_sign"))
+def test_spoiled_report_fails(tmp_path, spoil, message):
     write_level(tmp_path / "level")
     report = tmp_path / "level/timing/func/slow_1p08V_125C/setup.rpt"
-    report.write_text(report.read_text().replace("0.1000   slack (MET)", "0.1000   slack (VIOLATED)"))
+    report.write_text(spoil(report.read_text()))
     result = run(tmp_path / "level")
     assert result.returncode == 1
-    assert "read as VIOLATED" in result.stderr
+    assert message in result.stderr
