@@ -3,10 +3,13 @@
 // registered and written to capture SRAM (w mod 2) at address w / 2 until the
 // burst is complete, when the capture enable drops and done pulses. A capture
 // reset blocks every word from the write of the bit until two cycles after
-// the sample domain is seen out of reset, then reloads the toggle copy.
+// the sample domain is seen out of reset, then reloads the toggle copy. The
+// tracking of the capture reset has the chip reset alone, because the core
+// soft reset leaves the sample domain as it is.
 module mahlab_capture_writer (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        chip_rst_n,
   input  logic        start,
   input  logic [9:0]  burst_length,
   input  logic        capture_reset,
@@ -43,8 +46,8 @@ module mahlab_capture_writer (
   // The sample domain must be seen in reset before its release counts,
   // because the synchronized view still shows the old release for a few
   // cycles after the bit is written.
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
+  always_ff @(posedge clk or negedge chip_rst_n) begin
+    if (!chip_rst_n) begin
       reset_phase <= RESET_CLEAR;
     end else begin
       case (reset_phase)
@@ -74,8 +77,8 @@ module mahlab_capture_writer (
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
+  always_ff @(posedge clk or negedge chip_rst_n) begin
+    if (!chip_rst_n) begin
       settle_count <= 1'b0;
     end else if (reset_phase == RESET_SETTLE && !capture_reset) begin
       settle_count <= ~settle_count;

@@ -410,6 +410,7 @@ module mahlab_core
   mahlab_capture_writer u_writer (
     .clk(gclk_writer),
     .rst_n(datapath_rst_n),
+    .chip_rst_n(core_rst_n),
     .start(capture_start),
     .burst_length(cfg_burst_length),
     .capture_reset(capture_reset),

@@ -82,6 +82,8 @@ module mahlab_sequencer
   logic       soft_abort;
   logic       any_start;
   logic       any_done;
+  logic       burst_clear;
+  logic       burst_set;
 
   // Next operation of the command
   assign source = cmd_valid ? cmd_bits : pending;
@@ -206,13 +208,20 @@ module mahlab_sequencer
     end
   end
 
-  // Burst valid survives a soft reset, because the SRAMs keep the burst
+  // Burst valid survives a soft reset, because the SRAMs keep the burst. It
+  // changes on the clock edge that changes the state: it clears as the state
+  // enters capture, or BIST with a capture SRAM selected, and sets as the
+  // state leaves a capture that wrote its last word.
+  assign burst_clear = advance && (next_state == STATE_CAPTURE
+                                   || (next_state == STATE_BIST && bist_capture_mask != '0));
+  assign burst_set = run_capture && capture_done && !capture_aborted;
+
   always_ff @(posedge clk or negedge chip_rst_n) begin
     if (!chip_rst_n) begin
       burst_valid <= 1'b0;
-    end else if (capture_start || (bist_start && bist_capture_mask != '0)) begin
+    end else if (burst_clear) begin
       burst_valid <= 1'b0;
-    end else if (ev_capture_done) begin
+    end else if (burst_set) begin
       burst_valid <= 1'b1;
     end
   end
