@@ -113,7 +113,8 @@ Resets
        The results, counters and BIST results (0x10 to 0x18, ``BIST_STATUS``,
        ``BIST_FAIL`` and ``STATUS.solve_accepted``) read 0 from then on.
        The SRAMs keep their content, which an aborted operation may have left
-       partly written, and ``STATUS.burst_valid`` is kept.
+       partly written, ``STATUS.burst_valid`` is kept, and
+       ``STATUS.capture_reset_held`` goes on following the sample domain.
    * - Capture reset
      - ``RESET.capture`` = 1
      - The sample domain (packer), held for as long as the bit is 1. A capture

@@ -65,12 +65,17 @@ module mahlab_chip_tb;
     cycle_ns = $realtime - first_edge_ns;
   end
 
-  // The sample clock starts at an odd phase to the core clock
+  // The sample clock starts at an odd phase to the core clock. A test can
+  // stop it low with fe_clk_stopped; it keeps its phase when it runs again.
+  bit fe_clk_stopped = 1'b0;
+
   initial begin
     #(17.3);
     forever begin
       #(FE_HALF_NS);
-      fe_clk = ~fe_clk;
+      if (!fe_clk_stopped || fe_clk) begin
+        fe_clk = ~fe_clk;
+      end
     end
   end
 
@@ -1241,6 +1246,154 @@ module mahlab_chip_tb;
     reg_expect(THRESHOLD, 32'h0, "THRESHOLD after a write frame inside rst_n low");
     reg_expect(ID, CHIP_ID, "ID at the end of the frame checks");
     expect_flags(32'h0, "at the end of the frame checks");
+    test_status_sweep();
+  endtask
+
+  // STATUS read across the ends of operations. A read takes the whole
+  // register in one core cycle, so STATUS.burst_valid must change on the
+  // edge on which STATUS.state changes. Each trial starts its command at the
+  // same phase of both clocks, so that the operations end at the same time
+  // in every trial; the read's request edge (edge 15) then moves in
+  // half-cycle steps across the end that the first trial shows at irq. Every
+  // read must give the value before or the value after the end, and the
+  // trials together must give both. A start from idle cannot be read this
+  // way, since the read frame follows the COMMAND frame.
+  localparam int  SWEEP_TRIALS = 24;
+  localparam real SWEEP_LEAD_CYCLES = 10.0;
+  localparam real SPI_READ_EDGE_NS = SPI_HALF_NS * (1.0 + 2.0 * 15.0);
+
+  // The last rising edge of clk
+  real clk_rise_ns = 0.0;
+
+  always @(posedge clk) begin
+    clk_rise_ns = $realtime;
+  end
+
+  // Waits for a rising edge of fe_clk that falls 2.0 to 2.2 ns after a
+  // rising edge of clk, and then for the next rising edge of clk
+  task automatic align_to_clocks();
+    real phase_ns;
+    forever begin
+      @(posedge fe_clk);
+      phase_ns = $realtime - clk_rise_ns;
+      if (phase_ns >= 2.0 && phase_ns < 2.2) begin
+        break;
+      end
+    end
+    @(posedge clk);
+    #(1.0);
+  endtask
+
+  // Reads STATUS with its request edge at request_ns and sorts the value
+  task automatic sweep_read(input real request_ns, input logic [31:0] value_before, input logic [31:0] value_after,
+                            input string what, inout int before_count, inout int after_count);
+    logic [31:0] status;
+    if (request_ns - SPI_READ_EDGE_NS < $realtime) begin
+      abort_run($sformatf("no time to place the STATUS read %s", what));
+    end
+    #(request_ns - SPI_READ_EDGE_NS - $realtime);
+    reg_read(STATUS, status);
+    if (status == value_before) begin
+      before_count++;
+    end else if (status == value_after) begin
+      after_count++;
+    end else begin
+      fail($sformatf("STATUS 0x%08h read %s (0x%08h before, 0x%08h after)", status, what,
+                     value_before, value_after));
+    end
+  endtask
+
+  // Aborts the running operation with a soft reset and clears every flag
+  task automatic sweep_abort();
+    logic [31:0] flags;
+    reg_write(RESET, 32'h1);
+    reg_write(RESET, 32'h0);
+    reg_read(IRQ_STATUS, flags);
+    if (flags != 32'h0) begin
+      reg_write(IRQ_STATUS, flags);
+    end
+  endtask
+
+  task automatic test_status_sweep();
+    real start_ns;
+    real clear_irq_ns;
+    real capture_irq_ns;
+    real seen_ns;
+    real offset_ns;
+    int  before_a;
+    int  after_a;
+    int  before_b;
+    int  after_b;
+    int  before_c;
+    int  after_c;
+
+    chip_reset();
+    config_write(FE_CONTROL, 32'h1);
+    config_write(BURST_LENGTH, 32'd16);
+    config_write(SAT_ENABLE, 32'h001);
+    config_write(BIN_COUNT, 32'd1);
+    run_command(CMD_CAPTURE, IRQ_CAPTURE, IRQ_CAPTURE, capture_timeout_ns(), "capture before the sweep",
+                STATE_CAPTURE, start_ns, seen_ns);
+    reg_expect(STATUS, STATUS_BURST_VALID, "STATUS before the sweep");
+
+    // Clear, capture and correlate: where the clear ends and where the capture ends
+    reg_write(IRQ_ENABLE, IRQ_CLEAR);
+    align_to_clocks();
+    reg_write(COMMAND, CMD_CLEAR | CMD_CAPTURE | CMD_CORRELATE);
+    start_ns = last_request_ns;
+    wait_irq(start_ns + clear_timeout_ns(), "clear in the sweep", seen_ns);
+    clear_irq_ns = seen_ns - start_ns;
+    reg_write(IRQ_STATUS, IRQ_CLEAR);
+    reg_write(IRQ_ENABLE, IRQ_CAPTURE);
+    wait_irq(start_ns + capture_timeout_ns(), "capture in the sweep", seen_ns);
+    capture_irq_ns = seen_ns - start_ns;
+    sweep_abort();
+    reg_write(IRQ_ENABLE, 32'h0);
+
+    before_a = 0;
+    after_a = 0;
+    before_b = 0;
+    after_b = 0;
+    for (int k = 0; k < SWEEP_TRIALS; k++) begin
+      offset_ns = (0.5 * real'(k) - SWEEP_LEAD_CYCLES) * cycle_ns;
+      align_to_clocks();
+      reg_write(COMMAND, CMD_CLEAR | CMD_CAPTURE | CMD_CORRELATE);
+      start_ns = last_request_ns;
+      sweep_read(start_ns + clear_irq_ns + offset_ns, 32'h0000_0101, 32'h0000_0002,
+                 "across the end of the clear", before_a, after_a);
+      sweep_read(start_ns + capture_irq_ns + offset_ns, 32'h0000_0002, 32'h0000_0103,
+                 "across the end of the capture", before_b, after_b);
+      sweep_abort();
+    end
+
+    // Capture alone: where it ends
+    reg_write(IRQ_ENABLE, IRQ_CAPTURE);
+    align_to_clocks();
+    reg_write(COMMAND, CMD_CAPTURE);
+    start_ns = last_request_ns;
+    wait_irq(start_ns + capture_timeout_ns(), "capture alone in the sweep", seen_ns);
+    capture_irq_ns = seen_ns - start_ns;
+    expect_flags(IRQ_CAPTURE, "after the capture alone in the sweep");
+    reg_write(IRQ_ENABLE, 32'h0);
+
+    before_c = 0;
+    after_c = 0;
+    for (int k = 0; k < SWEEP_TRIALS; k++) begin
+      offset_ns = (0.5 * real'(k) - SWEEP_LEAD_CYCLES) * cycle_ns;
+      align_to_clocks();
+      reg_write(COMMAND, CMD_CAPTURE);
+      start_ns = last_request_ns;
+      sweep_read(start_ns + capture_irq_ns + offset_ns, 32'h0000_0002, 32'h0000_0100,
+                 "across the end of a capture alone", before_c, after_c);
+      #(50.0 * cycle_ns);
+      expect_flags(IRQ_CAPTURE, "after a capture alone in the sweep");
+    end
+
+    $display("STATUS sweep: end of clear %0d/%0d, end of capture %0d/%0d, end of capture alone %0d/%0d (before/after)",
+             before_a, after_a, before_b, after_b, before_c, after_c);
+    if (before_a == 0 || after_a == 0 || before_b == 0 || after_b == 0 || before_c == 0 || after_c == 0) begin
+      fail("the STATUS reads did not straddle every end");
+    end
   endtask
 
   // Run resets: rst_n, RESET.soft and RESET.capture in mid-traffic
@@ -1355,6 +1508,27 @@ module mahlab_chip_tb;
 
     test_solve_reset();
     test_soft_reset_race();
+    test_capture_held_soft_reset();
+  endtask
+
+  // STATUS.capture_reset_held stays 1 while fe_clk is stopped after a
+  // capture reset, through a core soft reset, and falls once fe_clk runs
+  task automatic test_capture_held_soft_reset();
+    chip_reset();
+    fe_clk_stopped = 1'b1;
+    #(4.0 * FE_HALF_NS);
+    reg_write(RESET, 32'h2);
+    reg_write(RESET, 32'h0);
+    reg_expect(STATUS, STATUS_CAPTURE_HELD, "STATUS after a capture reset with fe_clk stopped");
+    reg_write(RESET, 32'h1);
+    reg_expect(STATUS, STATUS_SOFT_HELD | STATUS_CAPTURE_HELD,
+               "STATUS in a soft reset after a capture reset with fe_clk stopped");
+    reg_write(RESET, 32'h0);
+    reg_expect(STATUS, STATUS_CAPTURE_HELD, "STATUS after a soft reset with fe_clk stopped");
+    fe_clk_stopped = 1'b0;
+    #(20.0 * FE_HALF_NS);
+    reg_expect(STATUS, 32'h0, "STATUS once fe_clk runs after the capture and soft resets");
+    expect_flags(32'h0, "after the capture and soft resets with fe_clk stopped");
   endtask
 
   // rst_n during a solve, in a cycle in which every map SRAM is read. Every
