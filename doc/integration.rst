@@ -452,7 +452,7 @@ generated.
 
 Memory BIST runs in functional mode at 117.5 MHz and is driven over SPI. The
 host writes the SRAMs to test into ``BIST_CONTROL`` (all 13 after reset),
-writes ``COMMAND`` = 0x10, and waits for ``IRQ_STATUS.bist_done``, about 5,200
+writes ``COMMAND`` = 0x10, and waits for ``IRQ_STATUS.bist_done``, at most 5,200
 core cycles (44 us) later. ``BIST_STATUS`` then gives pass or fail and one
 failure bit per SRAM, and ``BIST_FAIL`` the first failing SRAM and address.
 BIST overwrites the SRAMs it tests.

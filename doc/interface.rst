@@ -101,6 +101,8 @@ Resets
      - Everything. Asserted asynchronously, released through a synchronizer in
        each clock domain. The SPI port ignores every frame that is in progress
        while the reset is asserted, up to the next rising edge of ``spi_cs_n``.
+       The SRAMs are not cleared, and their content is undefined after a chip
+       reset.
    * - Core soft reset
      - ``RESET.soft`` = 1
      - The sequencer, capture writer, correlator, map update, solver, BIST
@@ -115,6 +117,9 @@ Resets
        The SRAMs keep their content, which an aborted operation may have left
        partly written, ``STATUS.burst_valid`` is kept, and
        ``STATUS.capture_reset_held`` goes on following the sample domain.
+       After a soft reset that stops a capture, ``fe_en[1]`` falls within
+       four ``fe_clk`` periods, and ``fe_clk`` must run that long before the
+       next capture starts.
    * - Capture reset
      - ``RESET.capture`` = 1
      - The sample domain (packer), held for as long as the bit is 1. A capture
@@ -181,11 +186,11 @@ whenever no read data is being shifted out.
 
 A read request leaves the SPI domain on edge 15 (the last address bit), and
 the read data is loaded on edge 23, so the core has eight SPI clocks (400 ns
-at 20 MHz) to answer. An answer that is not back by edge 23 (with ``clk``
-stopped, say) reads as all ones. A read
-that has side effects (``MAP_DATA``) takes effect once edge 15 has been seen,
-even if the frame is cut short later. A write request leaves on edge 55. Each
-frame makes at most one request.
+at 20 MHz) to answer. The host makes at most one request while ``clk`` is
+stopped. A read then returns all ones, and the request is carried out once
+``clk`` runs again. A read that has side effects (``MAP_DATA``) takes effect
+once edge 15 has been seen, even if the frame is cut short later. A write
+request leaves on edge 55. Each frame makes at most one request.
 
 ``spi_cs_n`` may rise as soon as 25 ns after the last falling edge of
 ``spi_sclk`` and must stay high for at least 100 ns between frames. A write
@@ -643,7 +648,8 @@ updates them after every grid, and each counter restarts with its operation:
      - [2:0]
      - ``retries``
      - 0
-     - Retries used, 0 to 4
+     - Retries used, 0 to 4. ``retries`` counts a retry from the end of the
+       grid that starts it
    * - ``RESULT_INFO``
      - [8]
      - ``accepted``
@@ -917,7 +923,7 @@ Clear maps
 ~~~~~~~~~~
 
 Writes 0 to all 480 words of the map of every enabled satellite, one word a
-cycle, so it takes about 480 cycles for each enabled slot.
+cycle, so it takes 480 cycles for each enabled slot and at most 40 more.
 
 Capture
 ~~~~~~~
@@ -935,11 +941,14 @@ on the next rising edge (E1) is sample 0 of the burst: the sample that the
 front end launches 2 to 24 ns after E0, within the sample input budget (see
 the integration notes, Interface timing). ``fe_en[1]`` may reach its pin up to
 20 ns after E0, so it marks the burst but cannot hold back the sample launched
-at E0; the front end streams while ``fe_en[0]`` is high. ``fe_en[1]`` falls
-within four ``fe_clk`` periods after the last sample of the burst. The bench's
-front-end model changes its outputs on the falling edge of ``fe_clk``, 30.5 ns
-after the rising edge and so outside that budget: it models the order of the
-samples at RTL without pin delays, not their timing.
+at E0; the front end streams while ``fe_en[0]`` is high. ``fe_en[1]`` rises
+within four ``fe_clk`` periods after the capture starts, and
+``IRQ_STATUS.capture_done`` is set within four ``fe_clk`` periods after the
+last sample. ``fe_en[1]`` falls within four ``fe_clk`` periods after the last
+sample of the burst. The bench's front-end model changes its outputs on the
+falling edge of ``fe_clk``, 30.5 ns after the rising edge and so outside that
+budget: it models the order of the samples at RTL without pin delays, not
+their timing.
 ``STATUS.burst_valid`` is set when the last word has been written and cleared
 when a capture starts.
 
@@ -949,7 +958,9 @@ Correlate
 For every enabled satellite slot s in ascending order, for each bin b = 0 to
 ``BIN_COUNT`` - 1, and for each phase group g = 0 to 960 / LANES - 1, one pass
 correlates the whole burst with LANES code phases. LANES is 16 (see the
-specification).
+specification). A correlate uses ``BURST_LENGTH`` as it stands when it
+starts, so a setting longer than the last capture reads words that the
+capture did not write.
 
 * NCO step: ``DOPPLER[s] + (b - BIN_COUNT / 2) x BIN_STEP``, modulo 2^32,
   with the division rounded down, so the bins are centred on ``DOPPLER[s]``
@@ -1007,8 +1018,9 @@ The result position on each axis starts at 0 and adds, after every grid, the
 best index times the axis's step scale, which starts at 16 and halves with
 the step. ``RESULT_SUM`` and the edge bits describe the last grid.
 ``SOLVE_HYPS`` counts every hypothesis of every grid. The solver evaluates one
-hypothesis per cycle; with 1,331 hypotheses a grid, cycles per hypothesis stay
-below 1.05.
+hypothesis per cycle, and ``SOLVE_CYCLES`` is at most ``SOLVE_HYPS`` plus 40
+for each grid; with 1,331 hypotheses a grid, cycles per hypothesis stay below
+1.05.
 
 Memory BIST
 ~~~~~~~~~~~
@@ -1017,7 +1029,7 @@ March C- (up w0; up r0 w1; up r1 w0; down r0 w1; down r1 w0; up r0) runs at
 the core clock on every SRAM selected by ``BIST_CONTROL``, all at once,
 through the SRAMs' BIST pins. Two-port SRAMs are written through port A and
 read through port B. ``BIST_STATUS`` and ``BIST_FAIL`` give the result, and
-``IRQ_STATUS.bist_done`` is set at the end. A run takes about 5,200 cycles,
+``IRQ_STATUS.bist_done`` is set at the end. A run takes at most 5,200 cycles,
 whatever the selection, and a selection of none passes. BIST overwrites the
 tested SRAMs, so ``STATUS.burst_valid`` is cleared when a capture SRAM is
 tested.

@@ -121,8 +121,8 @@ start is delayed only when the drain of the previous pass would not finish
 before this pass copies its own sums, or when this pass's NCO offsets (32
 cycles) are not ready. For a full burst neither condition binds, so a pass
 costs 512 cycles plus a few cycles of start-up, inside the 536-cycle budget.
-For the shortest burst (16 units) the serial NCO offset fill binds, and a pass
-costs about 35 cycles.
+For the shortest burst (16 units) the serial NCO offset fill binds. A pass of
+U units takes at most max(U, 32) + 24 cycles.
 
 The full partial grid is 10 satellites, 8 bins and 960 / 16 = 60 groups, which
 is 4,800 passes or about 2.49 million cycles at 518 cycles a pass (21.2 ms at
@@ -184,8 +184,9 @@ between the track and the SRAM (``men_q``, ``addr_q``, ``half_q``) and the
 arms' transport registers (``value_q``) are gone, because a wire does their
 job within the cycle. The drain after each grid is two cycles shorter. Between
 grids the solver re-centres on the best hypothesis and computes the next
-grid's corner, which costs a few tens of cycles, so an 11 x 11 x 11 grid
-(1,331 hypotheses) runs at about 1.02 cycles a hypothesis.
+grid's corner: ``SOLVE_CYCLES`` is at most ``SOLVE_HYPS`` plus 40 for each
+grid, so an 11 x 11 x 11 grid (1,331 hypotheses) runs at about 1.02 cycles a
+hypothesis.
 
 Phase track
 ^^^^^^^^^^^
@@ -1038,7 +1039,7 @@ The flow holds ``test_mode`` at 0 and leaves ``scan_en`` free, so the scan
 enable gets a buffer tree and the shift paths get hold repair. Outside shift,
 ``scan_out`` follows a functional register and is only bounded, like ``fe_en``.
 
-Memory BIST runs March C- (10 N operations, about 5,200 cycles) on the
+Memory BIST runs March C- (10 N operations, at most 5,200 cycles) on the
 selected SRAMs in parallel, through each SRAM's BIST pins. A collar beside
 each SRAM registers its read data before the compare.
 
