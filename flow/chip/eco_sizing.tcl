@@ -3,6 +3,12 @@
 # Steiner estimate and antenna diodes come after it, so a few loads end just over a limit.
 # SIZING_STEP=find extracts and lists the cells, SIZING_STEP=apply sizes and routes them,
 # since extraction rewrites the wires that the router would then stop on (DRT-1010).
+# A larger drive is faster, so it can take hold slack from the paths that it starts: the
+# find step times each sized cell's outputs at the fast corner with the new cell, and lists
+# every endpoint that then reads less than the ECO's hold margin with the delay cell that
+# brings it back above the margin; the apply step puts that delay cell ahead of the
+# endpoint. (In the layout of 65d79fc a code store flop sized from sdfrbpq_1 to _2 lost
+# 0.113 ns of hold on its scan hop and missed by 0.025 ns at sign-off's Liberty.)
 
 source [file join [file dirname [info script]] views.tcl]
 source [file join [file dirname [info script]] .. procs.tcl]
@@ -12,11 +18,24 @@ set report_dir $out_dir/reports
 file mkdir $report_dir
 set_thread_count [chip_setting CHIP_THREADS 8]
 
+# The cell that insert_buffer put ahead of a pin; it appends a number to the name given
+proc inserted_cell {pin name} {
+  set driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == output"]
+  set cell [get_cells -quiet -of_objects $driver]
+  if {[llength $cell] != 1 || ![string match "*${name}*" [get_full_name $cell]]} {
+    error "eco sizing: no cell $name ahead of [get_full_name $pin]"
+  }
+  return $cell
+}
+
 set step [chip_setting SIZING_STEP ""]
 if {$step ni {find apply}} {
   error "eco sizing: SIZING_STEP must be find or apply, not '$step'"
 }
 set list_file $out_dir/eco_sizing.txt
+set hold_file $out_dir/eco_sizing_hold.txt
+set hold_margin [chip_setting ECO_HOLD_MARGIN 0.06]
+set delay_cells {sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd3_1}
 
 read_db $out_dir/eco.odb
 read_chip_libs {slow fast}
@@ -40,6 +59,7 @@ if {$step eq "find"} {
   write_spef $spef_file
   set corner_files [write_corner_spefs $spef_file]
   read_spef -corner slow [dict get $corner_files slow]
+  read_spef -corner fast [dict get $corner_files fast]
   file delete $spef_file {*}[dict values $corner_files]
 
   # Violators at the slow corner. Pads face the board and keep their own entries in the
@@ -51,6 +71,7 @@ if {$step eq "find"} {
   close $channel
   set section 0
   set sizes {}
+  set sta_insts {}
   foreach line $lines {
     if {[string match "max capacitance*" $line]} {
       set section 1
@@ -87,6 +108,7 @@ if {$step eq "find"} {
       error "eco sizing: no larger drive for $master ($name)"
     }
     lappend sizes [list $name $master $larger]
+    lappend sta_insts $sta_inst
   }
   set channel [open $list_file w]
   foreach size $sizes {
@@ -94,15 +116,74 @@ if {$step eq "find"} {
   }
   close $channel
   stage_log "[llength $sizes] cells over their capacitance limit: $sizes"
+
+  # Hold after sizing, in func, whose checks at the fast corner include the scan data pins.
+  # A delay cell placed here has no wire yet; the apply step places it beside its endpoint.
+  foreach size $sizes sta_inst $sta_insts {
+    replace_cell $sta_inst [lindex $size 2]
+  }
+  set endpoints {}
+  foreach sta_inst $sta_insts {
+    foreach pin [get_pins -quiet -of_objects $sta_inst -filter "direction == output"] {
+      foreach path_end [find_timing_paths -through $pin -path_delay min -slack_max $hold_margin \
+                          -group_path_count 1000 -endpoint_path_count 1] {
+        set endpoint [get_full_name [$path_end pin]]
+        if {$endpoint ni $endpoints} {
+          lappend endpoints $endpoint
+        }
+      }
+    }
+  }
+  unset_dont_use [get_lib_cells */sg13g2_dlygate4sd*]
+  set holds {}
+  set index 0
+  foreach endpoint $endpoints {
+    set pin [sta::find_pin $endpoint]
+    set before [get_property $pin slack_min]
+    set name sizing_hold_[incr index]
+    insert_buffer -net [get_full_name [get_nets -of_objects $pin]] -load_pins [list $pin] \
+      -buffer_cell [lindex $delay_cells 0] -buffer_name $name -net_name ${name}_net
+    set delay_inst [inserted_cell $pin $name]
+    set chosen ""
+    foreach cell $delay_cells {
+      replace_cell $delay_inst $cell
+      if {[get_property $pin slack_min] >= $hold_margin} {
+        set chosen $cell
+        break
+      }
+    }
+    if {$chosen eq ""} {
+      error "eco sizing: no delay cell brings $endpoint from $before ns above $hold_margin ns of hold"
+    }
+    set setup [get_property $pin slack_max]
+    if {$setup < 0} {
+      error "eco sizing: $chosen ahead of $endpoint takes its setup to $setup ns"
+    }
+    lappend holds [list $endpoint $chosen]
+    stage_log "hold after sizing: $endpoint $before ns, $chosen ahead of it gives\
+      [get_property $pin slack_min] ns (setup $setup ns)"
+  }
+  set_dont_use [dont_use_cells]
+  set channel [open $hold_file w]
+  foreach hold $holds {
+    puts $channel $hold
+  }
+  close $channel
+  stage_log "[llength $holds] endpoints below $hold_margin ns of hold after sizing get a delay cell"
   exit
 }
 
 # Apply: size, legalize with every other cell locked, and route the touched nets again
-if {![file exists $list_file]} {
-  error "eco sizing: no list $list_file"
+foreach file [list $list_file $hold_file] {
+  if {![file exists $file]} {
+    error "eco sizing: no list $file"
+  }
 }
 set channel [open $list_file]
 set sizes [split [string trim [read $channel]] "\n"]
+close $channel
+set channel [open $hold_file]
+set holds [split [string trim [read $channel]] "\n"]
 close $channel
 
 global_route -start_incremental
@@ -118,6 +199,29 @@ foreach size $sizes {
   }
   $inst swapMaster [[ord::get_db] findMaster $larger]
   lappend resized $inst
+}
+
+# Delay cells ahead of the endpoints that sizing took below the hold margin, each at its
+# endpoint's pin
+set dbu [$block getDbUnitsPerMicron]
+set index 0
+foreach hold $holds {
+  if {$hold eq ""} {
+    continue
+  }
+  lassign $hold endpoint cell
+  set pin [sta::find_pin $endpoint]
+  if {$pin in {NULL {}}} {
+    error "eco sizing: no pin $endpoint"
+  }
+  lassign [[sta::sta_to_db_pin $pin] getAvgXY] found x y
+  if {!$found} {
+    error "eco sizing: no location for $endpoint"
+  }
+  set name sizing_hold_[incr index]
+  insert_buffer -net [get_full_name [get_nets -of_objects $pin]] -load_pins [list $pin] -buffer_cell $cell \
+    -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] -buffer_name $name -net_name ${name}_net
+  lappend resized [sta::sta_to_db_inst [inserted_cell $pin $name]]
 }
 
 clear_access_points $resized
@@ -157,8 +261,8 @@ if {[file exists $drc_file]} {
   set violations [regexp -all -line {^\s*violation type} [read $channel]]
   close $channel
 }
-stage_log "[llength $resized] cells sized, [llength $nets] nets routed again, $violations router violations,\
-  $antennas antenna violations"
+stage_log "[expr {[llength $resized] - [llength $holds]}] cells sized, [llength $holds] delay cells for hold,\
+  [llength $nets] nets routed again, $violations router violations, $antennas antenna violations"
 if {$violations || $antennas} {
   error "eco sizing: $violations router and $antennas antenna violations"
 }

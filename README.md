@@ -99,7 +99,7 @@ views 19 minutes, the chip to GDS 119 minutes, the chip's sign-off 73 minutes wi
 | `make chip-check` | floorplan and scan-chain targets on the placed chip |
 | `make chip-cts`, `make chip-route` | chip clock tree, routing with repair at global route and antenna repair |
 | `make chip-eco` | timing, slew and capacitance repair of the routed chip, one sign-off mode a session, routed incrementally, with diodes at SRAM inputs near the antenna limit |
-| `make chip-eco-sizing` | a larger drive for any cell over its capacitance limit on sign-off's extraction, routed incrementally, then antenna diodes on every net within 5% of the limit |
+| `make chip-eco-sizing` | a larger drive for any cell over its capacitance limit on sign-off's extraction, with a delay cell ahead of any endpoint that the faster cell takes below the ECO's hold margin at the fast corner, routed incrementally, then antenna diodes on every net within 5% of the limit |
 | `make chip-finish` | fill, final database, netlists and extraction (nominal, with its slow and fast copies at sign-off's scaling), and the final layout's timing in each sign-off mode with the kit's and with sign-off's standard-cell Liberty (`reports/final_timing.rpt`) |
 | `make chip-gds` | chip GDS with the partition's layout, the seal ring and density fill |
 | `make scan-shift-corr`, `make scan-shift-chip`, `make four-state` | scan shift and four-state reset simulations of the final netlists |
