@@ -353,8 +353,11 @@ proc distance {point iterms} {
 
 # The driver keeps the group nearest to it, if that group lies within 100 um, and a copy of
 # the driver, on the same input net, takes each other group. Where the input net would pass
-# eight loads, or the driver is far from every group, each group gets a buffer of the same
-# cell behind the driver instead.
+# eight loads, where its driver is not a buffer at least as strong as the copy, or where the
+# driver is far from every group, each group gets a buffer of the same cell behind the
+# driver instead. (Copies on the output of a clock gate, sg13g2_slgcp_1, left it driving
+# 0.2 pF of wire to three leaf buffers across the solver: 1.04 ns at the slow corner, and
+# 3.59 ns of insertion at map 0's read registers in the layout of 57aaec7.)
 proc split_clock_net {net} {
   set driver [[$net getFirstOutput] getInst]
   set master [$driver getMaster]
@@ -380,7 +383,13 @@ proc split_clock_net {net} {
     }
   }
   set near [expr {[distance $origin [lindex $groups 0]] <= 100 * [$::block getDbUnitsPerMicron]}]
-  set copy [expr {$near && $input_loads + [llength $groups] - 1 <= 8}]
+  set strong 0
+  set input_driver [$input_net getFirstOutput]
+  if {$input_driver ne "NULL" && [regexp {^sg13g2_buf_(\d+)$} [[[$input_driver getInst] getMaster] getName] -> input_drive]
+      && [regexp {^sg13g2_buf_(\d+)$} [$master getName] -> drive] && $input_drive >= $drive} {
+    set strong 1
+  }
+  set copy [expr {$near && $strong && $input_loads + [llength $groups] - 1 <= 8}]
   if {$copy} {
     set groups [lrange $groups 1 end]
   }
