@@ -258,9 +258,9 @@ Supplies
 Every pad cell takes all four supplies from rails that run through the pad
 cells and fillers around the whole ring. The core grid is
 joined to the VDD and VSS pads by straps from their core-side pins. The static IR
-drop of the routed chip, fed at these pads, is 0.553% on VSS and 0.500% on VDD
+drop of the routed chip, fed at these pads, is 0.554% on VSS and 0.501% on VDD
 at full load against a 1.1% share for the top level, and the chip draws
-38.19 mW at full load at the typical corner (sign-off of release 1.2). No order
+37.91 mW at full load at the typical corner (sign-off of release 1.3). No order
 between the two supplies has been checked, so the board should have both stable
 before it releases ``rst_n``.
 
@@ -359,10 +359,10 @@ on-chip variation, and every output drives a board load of 10 pF.
 ``fe_en`` and ``irq`` change at most once per operation, and the front end and
 the host read them as levels, so they are only bounded from their registers.
 Their 4 mA pads take about 9.1 ns into 10 pF with 14 ns edges (below), which
-the 20 ns bound covers. On the placement named below, ``irq`` reaches its pin
+the 20 ns bound covers. On release 1.2's placement, ``irq`` reaches its pin
 11.4 ns and ``fe_en[0]`` 11.8 ns after their registers' clock pins.
 
-The routed chip of release 1.2 (commit ``2cae9bc``, run record "Release 1.2")
+The routed chip of release 1.3 (commit ``b5cea10``, run record "Release 1.3")
 meets every budget above in every mode at every corner: its sign-off's slack
 check passes. A mode-0 host that changes ``spi_mosi`` on the falling edge of
 ``spi_sclk`` does so 25 ns after the rising edge at 20 MHz, 3 ns past the
@@ -440,13 +440,13 @@ SPI domains take ``clk`` through their test clock muxes.
      - ``mahlab_chip``
      - 1,227, 1,227, 1,227, 1,227
 
-The lengths are those of release 1.2 (commit ``2cae9bc``), as its scan shift
+The lengths are those of release 1.3 (commit ``b5cea10``), as its scan shift
 simulations of the final netlists count them; chain 4 holds three lockup
 latches besides its 1,227 flops. The top's 4,908 flops are cut into four equal
 chains. Chain 4 also holds the sample-domain and SPI-domain flops,
 with a lockup latch at each of its three changes of clock domain. All 7,923
 scan flops of both levels are on a chain, and every chain shifted correctly on
-the final netlists of release 1.2. A full load of the longest chain takes 1,227
+the final netlists of release 1.3. A full load of the longest chain takes 1,227
 cycles, 49.1 us at 25 MHz. No ATPG pattern set has been
 generated.
 
@@ -566,15 +566,15 @@ of both rails through both levels is written beside the report.
 Open items
 ----------
 
-The layout delivered is that of release 1.2, commit ``2cae9bc`` (run record "Release 1.2"),
-built by the project's sign-off run from a clean checkout; its layout is release 1.1's.
-The chip is not signed off:
+The layout delivered is that of release 1.3, commit ``b5cea10`` (run record "Release 1.3"),
+built in steps in one clone and signed off there by the project's sign-off run. The chip
+is not signed off:
 
 * The sign-off command counts the bond pads' TopMetal2 port pins as signal routing above
   Metal5; the project's routing-layer check stands in and passes. Every other sign-off item
   of both levels passes.
 * The flow's repairs read a later revision of the cells' Liberty than sign-off, which
-  gives 0.119 ns less setup on the same layout. The finish stage's report of the final
+  gives 0.208 ns less setup on the same layout. The finish stage's report of the final
   layout with sign-off's revision agrees with sign-off to 0.1 ps; integration should time
   the hand-off views, not the flow's other reports.
 * The 10 pF board load lies above the output pads' own Liberty limits, inside their delay

@@ -937,8 +937,9 @@ At the tree stage, against a build of release 1.2's RTL on the same partition vi
 two changes take the partial window from 9.81 to 9.45 mW and the full window from 26.46 to
 26.41 mW, 35.8% against 37.1%. The map update falls from 0.12 to 0.01 mW, the register
 file from 0.057 to 0.018 mW, and the map read path from 1.91 to 1.74 mW, since the read registers no longer drive the followers' inputs and the flags
-stop. With the 0.62 mW that routing added before, the routed window would be near 10.1 mW,
-about 38%.
+stop. Routed, in release 1.3, which holds both changes, the partial window is 10.25 of
+26.65 mW, 38.4% of full load: solver 4.61, map read path 1.94, clock network 3.22 and the
+rest 0.48 mW.
 
 These were tried or judged and left out:
 

@@ -295,3 +295,21 @@ use estimated wires and ideal clocks.
      - 0 (global route)
      - not run
      - 3.50 x 2.65 mm
+   * - release_1_3, first layout (commit 65d79fc; make chip-finish; not released)
+     - mahlab_chip
+     - final database; finish stage's final timing and the clock report read two ECO faults, mended in 57aaec7 and b5cea10 (see release_1_3.rst)
+     - +0.245 (finish stage, sign-off's Liberty, slow)
+     - 0
+     - -0.025 (finish stage, sign-off's Liberty, fast; sizing took a scan hop's hold)
+     - 0 (global route)
+     - 0 router violations
+     - 3.50 x 2.65 mm
+   * - release_1_3 (commit b5cea10; layout in steps in one clone, make signoff there; --release on each level)
+     - both
+     - GDS; partition SIGNOFF PASS (also --release); chip SIGNOFF OPEN on top_layer alone; every project check passing; partial / full 38.4%
+     - +1.238 partition, +0.245 chip (sign-off, slow)
+     - 0
+     - +0.075 partition, +0.068 chip (func, bist), +0.064 (shift) (fast)
+     - 0 (global route)
+     - 0 (sign-off DRC with density)
+     - 3.50 x 2.65 mm

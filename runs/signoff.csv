@@ -8,20 +8,20 @@ mahlab_chip,bench_partial_start_ns,6.37886e+06
 mahlab_chip,bench_pass_cycles,519
 mahlab_chip,bench_solve_cycles,1360
 mahlab_chip,bench_solve_hypotheses,1331
-mahlab_chip,cell_area_um2,596025
+mahlab_chip,cell_area_um2,585721
 mahlab_chip,core_area_um2,5.40974e+06
 mahlab_chip,die_area_um2,9.275e+06
 mahlab_chip,excepted_endpoints,7717
 mahlab_chip,exceptions,22
-mahlab_chip,hold_slack_ns,0.070689
+mahlab_chip,hold_slack_ns,0.064028
 mahlab_chip,max_delays_ns,32.7553
 mahlab_chip,period_ns,8.5106
-mahlab_chip,power_mw,38.1887
-mahlab_chip,setup_slack_ns,0.316699
+mahlab_chip,power_mw,37.9054
+mahlab_chip,setup_slack_ns,0.244935
 mahlab_chip,solve_cycles_per_hypothesis,1.02179
-mahlab_chip,synth_cells,27281
-mahlab_chip,timed_endpoints,48561
-mahlab_chip,wire_length_um,3.27192e+06
+mahlab_chip,synth_cells,26982
+mahlab_chip,timed_endpoints,48605
+mahlab_chip,wire_length_um,3.25213e+06
 mahlab_corr,bench_full_end_ns,4.79366e+06
 mahlab_corr,bench_full_start_ns,2.1481e+06
 mahlab_corr,bench_idle_end_ns,2.1307e+06

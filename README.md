@@ -11,56 +11,60 @@ northeast corner is kept free for a future RF front end.
 
 ![Routed chip](runs/chip_routed.png)
 
-The routed chip of release 1.2 (commit `2cae9bc`, run `release_1_2`; the same picture as
-release 1.1's), drawn by `flow/corr/layout_picture.py` from its GDS without fill and seal
-ring: the partition is the block on the south edge of the L, the SRAMs are the striped
-blocks, and the north-east corner is kept empty.
+The routed chip of release 1.3 (commit `b5cea10`, run `release_1_3`), drawn by
+`flow/corr/layout_picture.py` from its GDS without fill and seal ring: the partition is the
+block on the south edge of the L, the SRAMs are the striped blocks, and the north-east
+corner is kept empty.
 
 ## Targets
 
-Every figure below comes from release 1.2: `SIGNOFF_RECORD=1 make signoff` on an untouched
-clean checkout of commit `2cae9bc` with an empty HOME, and `signoff run --release` on each
-level (`runs/release_1_2.rst`, figures in `runs/signoff.csv`), except where the Run column
-names another run.
+Every figure below comes from release 1.3: commit `b5cea10`, its layout built in one clone
+with make and `SIGNOFF_RECORD=1 make signoff` run there, and `signoff run --release` on each
+level (`runs/release_1_3.rst`, figures in `runs/signoff.csv`), except where the Run column
+names another run. Release 1.3 was not built by one untouched `make signoff` from a clean
+checkout: the record gives its steps.
 
 | Target | Requirement | Measured | Run | Commit |
 |---|---|---|---|---|
-| Cycles a pass (full burst) | at most 536 | 519 | sign-off bench, `+test=workload` | `2cae9bc` |
-| Solve cycles a hypothesis | at most 1.05 | 1.022 (1,360 / 1,331) | sign-off bench, `+test=workload` | `2cae9bc` |
+| Cycles a pass (full burst) | at most 536 | 519 | sign-off bench, `+test=workload` | `b5cea10` |
+| Solve cycles a hypothesis | at most 1.05 | 1.022 (1,360 / 1,331) | sign-off bench, `+test=workload` | `b5cea10` |
 | Full partial grid (10 sats, 8 bins, 960 phases) | 4,800 passes of at most 536 cycles (2.57 M) | 2,486,470 cycles (518 a pass) | `make full-grid` (`chip_signoff_antenna`) | `7e144a4` |
-| Cells, both levels | about 32,000 | 40,062 logic cells without buffers and ties (15,105 partition, 24,957 top) | `release_1_2` | `2cae9bc` |
-| Setup at the slow corner, partition | met | +1.238 ns | `release_1_2` | `2cae9bc` |
-| Setup at the slow corner, chip | met | +0.317 ns (every mode); flat through the partition +0.317 ns at sign-off's Liberty and scaling | `release_1_2`, `make flat-timing` (`flat_timing_signoff_extraction`) | `2cae9bc`, flat `d464fca` |
-| Hold at the fast corner | met | partition +0.075 ns; chip +0.071 ns (func, shift and bist), +0.054 ns on the partition's new views; flat +0.060 ns at sign-off's Liberty and scaling | `release_1_2`, `signoff run --only timing` and `make flat-timing` (`flat_timing_signoff_extraction`) | `2cae9bc`, views `27c7bf6`, flat `d464fca` |
-| Flow's last slack against sign-off | within 25 ps | 0.0 ps in every mode and corner with sign-off's cell Liberty (setup +0.3167, hold +0.0707 ns); the repairs' Liberty reads 0.119 ns less setup | `make chip-finish` (`reports/final_timing.rpt`), `release_1_2` | `2cae9bc` |
-| Clock insertion, flat from the clk pad | at most 3.5 ns | 3.047 ns latest | `make clock-report` | `2cae9bc` |
-| Flops behind clock gates | at least 92% | 99.6% (7,890 of 7,923 flops, both levels) | `make clock-report` | `2cae9bc` |
-| Global route overflow | none | 0 at both levels | `release_1_2` | `2cae9bc` |
-| Mutants caught | 85% and 70% | chip 96.7% and 100% (one survivor, reason in `tb/README.rst`) | sign-off mutants | `2cae9bc` |
-| Coverage, lines and branches | 90% | chip RTL 99.4% and 98.6%; partition 100% and 99.4% | sign-off coverage | `2cae9bc` |
-| Full-load power | reported | chip 38.19 mW with the partition's 22.74 mW (sign-off, typical corner); standard cells 26.54 mW | `release_1_2`, `make power-windows` | `2cae9bc` |
-| Idle power (capture only) | at most 15% of full load | 3.9% (1.04 of 26.54 mW) | `make power-windows` | `2cae9bc` |
-| Partial-load power (solver only) | at most 40% of full load | **39.2%** (10.40 of 26.54 mW) | `make power-windows` | `2cae9bc` |
-| Static IR drop | 0.5% partition, 1.1% top | partition 0.077%; top 0.553% (VSS), 0.500% (VDD) | `release_1_2` | `2cae9bc` |
-| Static IR drop through both levels at 1.25 times full load | at most 2% | 0.826% (VSS), 0.752% (VDD); at full load 0.661% and 0.602% | `make power-report` | `2cae9bc` |
-| Antenna, stricter deck (only a gate's own diode protects it) | ratio at most 200 | 0 markers | `make antenna-strict` | `2cae9bc` |
-| Slew, capacitance and fanout limits | met | met, 28 of 28 items | `release_1_2` | `2cae9bc` |
-| DRC and LVS | clean | partition clean; chip DRC clean (density on), LVS clean | `release_1_2` | `2cae9bc` |
-| Scan shift on the final netlists | every chain | 8 chains shift correctly (spi_cs_n low and high), 7,923 of 7,923 flops on a chain | `make scan-shift-corr scan-shift-chip` | `2cae9bc` |
-| Four-state reset | no control output unknown | every control output known | `make four-state` | `2cae9bc` |
-| Memory BIST on the final netlist | passing | passes, with the bench's other runs | sign-off gatesim | `2cae9bc` |
+| Cells, both levels | about 32,000 | 39,814 logic cells without buffers and ties (15,105 partition, 24,709 top) | `release_1_3` | `b5cea10` |
+| Setup at the slow corner, partition | met | +1.238 ns | `release_1_3` | `b5cea10` |
+| Setup at the slow corner, chip | met | +0.245 ns (func and bist; release 1.2 +0.317, path and reason in the record); flat through the partition +0.245 ns at sign-off's Liberty and scaling | `release_1_3`, `make flat-timing` | `b5cea10` |
+| Hold at the fast corner | met | partition +0.075 ns; chip +0.068 ns (func and bist), +0.064 ns (shift); flat +0.064 ns at sign-off's Liberty and scaling, +0.087 ns on the worst path into the partition | `release_1_3`, `make flat-timing` | `b5cea10` |
+| Flow's last slack against sign-off | within 25 ps | 0.0 ps in every mode and corner with sign-off's cell Liberty (setup +0.2449, hold +0.0640 ns); the repairs' Liberty reads 0.208 ns less setup | `make chip-finish` (`reports/final_timing.rpt`), `release_1_3` | `b5cea10` |
+| Clock insertion, flat from the clk pad | at most 3.5 ns | 3.058 ns latest | `make clock-report` | `b5cea10` |
+| Flops behind clock gates | at least 92% | 99.6% (7,890 of 7,923 flops, both levels) | `make clock-report` | `b5cea10` |
+| Global route overflow | none | 0 at both levels | `release_1_3` | `b5cea10` |
+| Mutants caught | 85% and 70% | chip 100% and 95% (one survivor, reason in `tb/README.rst`) | sign-off mutants | `b5cea10` |
+| Coverage, lines and branches | 90% | chip RTL 99.5% and 98.6%; partition 100% and 99.4% | sign-off coverage | `b5cea10` |
+| Full-load power | reported | chip 37.91 mW with the partition's 22.74 mW (sign-off, typical corner); standard cells 26.65 mW | `release_1_3`, `make power-windows` | `b5cea10` |
+| Idle power (capture only) | at most 15% of full load | 3.9% (1.04 of 26.65 mW) | `make power-windows` | `b5cea10` |
+| Partial-load power (solver only) | at most 40% of full load | **38.4%** (10.25 of 26.65 mW) | `make power-windows` | `b5cea10` |
+| Static IR drop | 0.5% partition, 1.1% top | partition 0.077%; top 0.554% (VSS), 0.501% (VDD) | `release_1_3` | `b5cea10` |
+| Static IR drop through both levels at 1.25 times full load | at most 2% | 0.827% (VSS), 0.753% (VDD); at full load 0.662% and 0.603% | `make power-report` | `b5cea10` |
+| Antenna, stricter deck (only a gate's own diode protects it) | ratio at most 200 | 0 markers | `make antenna-strict` | `b5cea10` |
+| Slew, capacitance and fanout limits | met | met, 28 of 28 items | `release_1_3` | `b5cea10` |
+| DRC and LVS | clean | partition clean; chip DRC clean (density on), LVS clean | `release_1_3` | `b5cea10` |
+| Scan shift on the final netlists | every chain | 8 chains shift correctly (spi_cs_n low and high), 7,923 of 7,923 flops on a chain | `make scan-shift-corr scan-shift-chip` | `b5cea10` |
+| Four-state reset | no control output unknown | every control output known | `make four-state` | `b5cea10` |
+| Memory BIST on the final netlist | passing | passes, with the bench's other runs | sign-off gatesim | `b5cea10` |
 
-## Release 1.2
+## Release 1.3
 
-**The chip is not signed off.** Release 1.2 is commit `2cae9bc`, built by `make signoff`
-from an untouched clean checkout in 3 hours 47 minutes. The partition gives SIGNOFF PASS,
-with `--release` too. The chip gives SIGNOFF OPEN: every item passes but the top-layer
-item, a fault of the command that stays open in a 'tool:' row, and under `--release`, where
-nothing may be open, that item fails. Every project check passes, the stricter antenna deck
-among them. The layout and every sign-off figure are release 1.1's (`0ec2eb2`,
-`runs/release_1_1.rst`); new is the finish stage's timing of the final layout in each
-sign-off mode, which with sign-off's cell Liberty gives sign-off's slack to 0.1 ps. The
-record is `runs/release_1_2.rst`.
+**The chip is not signed off.** Release 1.3 is commit `b5cea10`. The partition gives
+SIGNOFF PASS, with `--release` too. The chip gives SIGNOFF OPEN: every item passes but the
+top-layer item, a fault of the command that stays open in a 'tool:' row, and under
+`--release`, where nothing may be open, that item fails. Every project check passes, the
+stricter antenna deck among them. New against release 1.2: the `STATUS` mend (`burst_valid`
+in step with `state`, `capture_reset_held` kept through a soft reset) with its bench tests,
+the partial-load power change, the partition's views at sign-off's extraction, the ECO
+sessions reading their global routes back, and two ECO mends found on this release's first
+layout (hold after sizing, a clock gate loaded by copies of its leaf buffer). Chip setup
+(+0.245 against +0.317 ns), chip hold (+0.068 and +0.064 against +0.071 ns), control mutants
+(95% against 100%) and the top's IR drop (+0.001 points) are below release 1.2's; the record
+names each path and its reason. The record is `runs/release_1_3.rst`.
 
 Closed by now: the partial-load power budget on the routed chip (the solver,
 map read path and clock network change, `runs/chip_power_rtl.rst`,
@@ -85,7 +89,9 @@ it ran in 3 hours 26 minutes, with the project checks also started by their make
 the same clone while the chip's sign-off ran (`runs/release_1_0.rst`). For release 1.2,
 on a clean checkout of `2cae9bc`, it took 3 hours 47 minutes: the partition to GDS and
 views 19 minutes, the chip to GDS 119 minutes, the chip's sign-off 73 minutes with both
-`--release` runs beside it (`runs/release_1_2.rst`).
+`--release` runs beside it (`runs/release_1_2.rst`). Release 1.3 was built in steps in one clone (`runs/release_1_3.rst`):
+its `make signoff` at `b5cea10`, with the layout up to date, took 45 minutes, the chip's
+sign-off 34 of them.
 
 | Command | What it does |
 |---|---|
@@ -145,31 +151,21 @@ Each failing sign-off item has its row in `signoff/pending`.
 - The flow's repairs read the kit's cell Liberty (revision 0.1.4), sign-off the flow
   platform's (revision 0.1.3). The finish stage times the final layout with both
   (`reports/final_timing.rpt`): with sign-off's file it gives sign-off's figures to 0.1 ps,
-  with the kit's it reads 0.119 ns less setup (+0.1975 against +0.3167 ns) and 0.011 to
-  0.014 ns less hold at the fast corner. The ECO therefore repairs with that pessimism, and
+  with the kit's it reads 0.208 ns less setup (+0.0374 against +0.2449 ns) and 0.008 to
+  0.027 ns less hold at the fast corner. The ECO therefore repairs with that pessimism, and
   with setup margins of 0.1 and 0.2 ns on wire estimates. A trial layout with sign-off's
   file in every stage missed setup by 6 ps and hold in shift at the slow corner by 54 ps, so
   the repairs keep the kit's file for now (`runs/chip_flow_liberty.rst`).
-- The ECO's hold margin is 0.06 ns, since at 0.03 ns release 1.0 kept +0.036 ns at
-  sign-off in shift. Flat timing at sign-off's Liberty and scaling reads hold +0.060 ns,
-  on a path into the partition. Release 1.2's chip was repaired against partition views
-  that read 20 to 66 ps more hold slack at the partition's inputs; on the new views its
-  sign-off reads +0.054 ns. The chip's hold repair sees the new views only once the chip
-  is built again (`runs/flat_timing_signoff_extraction.rst`).
-- Since every ECO session reads its global routes back, which release 1.2 did not yet do,
-  the ECO on release 1.2's routed database ends at +0.049 ns hold at the fast corner in func
-  and shift (+0.060 and +0.057 ns before) on the repairs' Liberty and +0.198 ns setup
-  (+0.191 ns before), with no session stopping (`runs/chip_eco_global_routes.rst`). Its
-  final timing with sign-off's Liberty reads setup +0.3254 and hold +0.0707 ns. Sign-off
-  has not been run on that layout.
-- Partial-load power meets its 40% with 0.22 mW to spare (39.2%) on release 1.2, against the
-  specification's 36% aim. A first recovery (the read followers held still and the collar
-  gates, `10bf02a`) takes the tree stage from 37.1% to 35.8% of full load, about 0.37 mW,
-  short of the 0.8 mW that 36% needs. Routed with release 1.2's flow it gives 37.5% (9.95 of
-  26.54 mW), with sign-off timing at setup +0.259 and hold +0.068 ns on paths outside the
-  change; it is not in a release yet (`runs/chip_power_recovery.rst`). The half select in the wrappers and the
-  north sum drawn into its channel were measured and left out, and the next attempts start
-  from the hold buffers at the SRAM inputs that routing adds.
+- The ECO's hold margin is 0.06 ns on the kit's Liberty. Shift hold is repaired in the
+  ECO's shift session, before its last three func sessions, whose changes leave the worst
+  shift endpoint (`u_regfile/cfg_phase[168]`, a scan hop) at +0.037 ns on that Liberty; sign-off
+  reads +0.064 ns there, against +0.071 ns in release 1.2 (`runs/release_1_3.rst`).
+- Partial-load power is 38.4% of full load on release 1.3 (10.25 of 26.65 mW), inside the
+  40% limit and above the specification's 36% aim: the clock network (3.22 mW) and the
+  solver (4.61 mW) are over their shares of the 36% budget (2.70 and 4.40 mW). The first
+  recovery (`10bf02a`, `runs/chip_power_recovery.rst`) is in this release; the half select
+  in the wrappers and the north sum drawn into its channel were measured and left out, and
+  the next attempts would start from the hold buffers at the SRAM inputs that routing adds.
 - The ECO's repair reads the nets that it touches on estimates (Steiner trees in
   `repair_design`, global routes in `repair_timing`), which were about 0.1 ns kinder than the
   extraction that follows, so its last two sessions repair with margins of 0.1 and 0.2 ns.
@@ -177,7 +173,7 @@ Each failing sign-off item has its row in `signoff/pending`.
   2.1 pF at 16 mA). `scan_out` and `spi_miso` use 16 mA pads (edges of about 3.7 ns at the
   slow corner); `fe_en` and `irq` keep 4 mA pads (14 ns edges, 9 ns delay, bounded at 20 ns).
   The chip configuration lists them as board loads (doc/integration.rst).
-- The cell count is about 23% over the planned 32,000, mostly the solver's ten phase trackers
+- The cell count is about 24% over the planned 32,000, mostly the solver's ten phase trackers
   and the register file, with LANES already at its smallest legal value.
 - The chip configuration adds timing entries that the locked limits lack (uncertainty of the
   sample and SPI clocks, budgets of the scan ports, board loads of the outputs other than
