@@ -57,6 +57,23 @@ The stages before the ECO therefore come from ``65d79fc``. Between ``65d79fc`` a
 two ECO scripts (``flow/chip/eco_sizing.tcl``, ``flow/chip/eco.tcl``); no file that a stage
 before the ECO reads changed, which is why make kept those stages.
 
+The STATUS mend
+---------------
+
+``STATUS.burst_valid`` changed one core cycle after ``STATUS.state`` at the end of a clear
+followed by a capture (0x102 for a cycle), at the end of a capture followed by a correlate
+(0x003) and at the end of a capture alone (0x000, which a host polling for idle could take
+for an aborted capture); and a core soft reset cleared ``STATUS.capture_reset_held`` while
+the sample domain was still held with ``fe_clk`` stopped. The bench's spi_frames and resets
+runs read those values on the RTL before the mend and pass on it (``tb/README.rst``). The
+other fields were read against ``state`` in the RTL: ``soft_reset_held`` is the datapath
+reset that clears ``state`` itself; ``capture_reset_held`` follows the writer's block, not an
+operation; ``solve_accepted`` is a copy of ``RESULT_INFO.accepted``, which clears with the
+other results when the solver takes its start, one cycle after ``state`` enters solve, and
+is set at a grid's decision, a cycle before ``state`` leaves it. Results read as live values
+during an operation (interface, Where requests meet), so that field was left as it is. The
+release's layout is a new run, so no ECO script or metal patch for the mend exists.
+
 Faults found on the first layout and mended
 --------------------------------------------
 
@@ -101,7 +118,8 @@ Verdicts
      - SIGNOFF OPEN, 28 passed; open: routing (the top layer, pending as a fault of the
        command)
    * - ``signoff run signoff/mahlab_chip.toml --release``
-     - CHIP_RELEASE
+     - SIGNOFF FAIL, 29 passed; failed: routing (the top-layer item, which ``--release``
+       does not let stand open); record passed (25 of 25)
 
 The chip's figures: setup +0.2449 ns (func and bist, slow corner); hold at the fast corner
 +0.0684 ns (func and bist) and +0.0640 ns (shift), +0.1192 ns typical, +0.1444 ns slow;
