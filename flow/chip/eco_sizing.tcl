@@ -18,14 +18,36 @@ set report_dir $out_dir/reports
 file mkdir $report_dir
 set_thread_count [chip_setting CHIP_THREADS 8]
 
-# The cell that insert_buffer put ahead of a pin; it appends a number to the name given
-proc inserted_cell {pin name} {
+# A delay cell ahead of a load pin (further insert_buffer options in args), returned as
+# the timer's instance; insert_buffer appends a number to the name given
+proc insert_delay {pin cell name args} {
+  insert_buffer -net [get_full_name [get_nets -of_objects $pin]] -load_pins [list $pin] -buffer_cell $cell \
+    -buffer_name $name -net_name ${name}_net {*}$args
   set driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == output"]
-  set cell [get_cells -quiet -of_objects $driver]
-  if {[llength $cell] != 1 || ![string match "*${name}*" [get_full_name $cell]]} {
+  set inst [get_cells -quiet -of_objects $driver]
+  if {[llength $inst] != 1 || ![string match "*${name}*" [get_full_name $inst]]} {
     error "eco sizing: no cell $name ahead of [get_full_name $pin]"
   }
-  return $cell
+  return $inst
+}
+
+# The lists that the find step hands to the apply step, one Tcl list a line
+proc write_list {file items} {
+  set channel [open $file w]
+  foreach item $items {
+    puts $channel $item
+  }
+  close $channel
+}
+
+proc read_list {file} {
+  if {![file exists $file]} {
+    error "eco sizing: no list $file"
+  }
+  set channel [open $file]
+  set items [split [string trim [read $channel]] "\n"]
+  close $channel
+  return $items
 }
 
 set step [chip_setting SIZING_STEP ""]
@@ -110,11 +132,7 @@ if {$step eq "find"} {
     lappend sizes [list $name $master $larger]
     lappend sta_insts $sta_inst
   }
-  set channel [open $list_file w]
-  foreach size $sizes {
-    puts $channel $size
-  }
-  close $channel
+  write_list $list_file $sizes
   stage_log "[llength $sizes] cells over their capacitance limit: $sizes"
 
   # Hold after sizing, in func, whose checks at the fast corner include the scan data pins.
@@ -141,9 +159,7 @@ if {$step eq "find"} {
     set pin [sta::find_pin $endpoint]
     set before [get_property $pin slack_min]
     set name sizing_hold_[incr index]
-    insert_buffer -net [get_full_name [get_nets -of_objects $pin]] -load_pins [list $pin] \
-      -buffer_cell [lindex $delay_cells 0] -buffer_name $name -net_name ${name}_net
-    set delay_inst [inserted_cell $pin $name]
+    set delay_inst [insert_delay $pin [lindex $delay_cells 0] $name]
     set chosen ""
     foreach cell $delay_cells {
       replace_cell $delay_inst $cell
@@ -164,27 +180,14 @@ if {$step eq "find"} {
       [get_property $pin slack_min] ns (setup $setup ns)"
   }
   set_dont_use [dont_use_cells]
-  set channel [open $hold_file w]
-  foreach hold $holds {
-    puts $channel $hold
-  }
-  close $channel
+  write_list $hold_file $holds
   stage_log "[llength $holds] endpoints below $hold_margin ns of hold after sizing get a delay cell"
   exit
 }
 
 # Apply: size, legalize with every other cell locked, and route the touched nets again
-foreach file [list $list_file $hold_file] {
-  if {![file exists $file]} {
-    error "eco sizing: no list $file"
-  }
-}
-set channel [open $list_file]
-set sizes [split [string trim [read $channel]] "\n"]
-close $channel
-set channel [open $hold_file]
-set holds [split [string trim [read $channel]] "\n"]
-close $channel
+set sizes [read_list $list_file]
+set holds [read_list $hold_file]
 
 global_route -start_incremental
 set resized {}
@@ -218,10 +221,9 @@ foreach hold $holds {
   if {!$found} {
     error "eco sizing: no location for $endpoint"
   }
-  set name sizing_hold_[incr index]
-  insert_buffer -net [get_full_name [get_nets -of_objects $pin]] -load_pins [list $pin] -buffer_cell $cell \
-    -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] -buffer_name $name -net_name ${name}_net
-  lappend resized [sta::sta_to_db_inst [inserted_cell $pin $name]]
+  set inst [insert_delay $pin $cell sizing_hold_[incr index] \
+    -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]]
+  lappend resized [sta::sta_to_db_inst $inst]
 }
 
 clear_access_points $resized
